@@ -1,0 +1,373 @@
+Computed-reference engine specification
+=======================================
+
+The computed-reference engine (``cre_top``) models each 32 x 32 pixel tile of a
+test die as a weighted sum of six aligned reference dies plus an offset, and
+streams out the residual, so that defects stand out from process variation.
+The chip carries 16 engines, one for each sensor tap. This document is the
+specification that the RTL, the reference model (``model/``) and the testbench
+are written from. Ports and registers are listed in the interface document
+(*Computed-reference engine interface*).
+
+Sizes
+-----
+
+``LANES`` is the only sizing parameter (1 or 2, 2 planned). A beat carries one
+pixel of each die per lane, so a tile is ``1024 / LANES`` beats and a line is
+``32 / LANES`` beats. All cycle counts below are at ``LANES = 2`` unless noted.
+
+====================  ============  ==================================
+Item                  Value         Note
+====================  ============  ==================================
+tile                  32 x 32       1024 pixels
+dies in a beat        7             die 0 is the test die, 1 to 6 references
+pixel                 10 bits       unsigned
+beats in a tile       512           1024 at one lane
+tile slots            3             six 256 x 64 SRAMs each
+Gram words            34            21 + 6 + 7
+====================  ============  ==================================
+
+Pixel link and framing
+----------------------
+
+A beat is accepted on a rising edge of ``clk`` with ``px_valid`` and
+``px_ready`` both high. Lane ``l``, die ``d`` stands at
+``px_data[(7*l+d)*10 +: 10]``. Lane 0 holds the even pixel of a pair, so pixel
+``x`` of a line is in beat ``x / LANES``, lane ``x % LANES``.
+
+``px_sot`` marks the first beat of a tile and ``px_eol`` the last beat of each
+line. A tile is complete when its last line's last beat carries ``px_eol`` and
+every other marker stood in place.
+
+* A beat with ``px_sot`` always starts a tile. It takes the next tile number
+  (32 bits, 0 after reset, wrapping).
+* If a tile is in progress when ``px_sot`` arrives, that tile is abandoned and
+  the new tile is written into the same slot from its first row.
+* A ``px_eol`` on a beat that is not a line's last, or a line's last beat
+  without ``px_eol``, abandons the tile. The ingest then discards beats until
+  the next ``px_sot``.
+* A beat that arrives while no tile is in progress and has no ``px_sot`` is
+  discarded and counted in ``DROPPED_BEATS``.
+* An abandoned tile gives no residual and no record. It counts in
+  ``FRAMING_ERRORS``, and its tile number is not reused, so the gap shows in
+  the record stream.
+
+``px_ready`` is a register output. It is low during reset. Between tiles it is
+high only while the next slot in round-robin order is FREE, so that it can
+fall only after a tile's last beat (or after an abandoned tile). During a
+tile it stays high.
+
+Tile buffer and slots
+---------------------
+
+The buffer stores rows of one pixel pair of each die (140 bits), 512 rows a
+tile. At ``LANES = 2`` a row is one beat. At ``LANES = 1`` two beats (even and
+odd pixel) are packed into one row. Row ``k`` of a tile has bit
+``(7*l+d)*10 + b`` equal to bit ``b`` of lane ``l``, die ``d``, the same layout
+as ``px_data`` at two lanes.
+
+A slot is six macros, in two banks by row parity, three macros a bank. Row
+``k`` is stored in bank ``k[0]`` at address ``k[8:1]``. The 140 bits are laid
+over three 64-bit words, word ``w`` holding row bits ``[64*w +: 64]``, and the
+52 spare bits of word 2 are written as zero. Each macro is accessed at most
+every other cycle. A slot is never written and read in the same tile period.
+
+A slot moves through these states:
+
+============  ==============================================  =====================
+State         Meaning                                         Leaves on
+============  ==============================================  =====================
+FREE          holds nothing                                   first beat of a tile
+FILLING       ingest writes the tile                          last beat (to SOLVING)
+SOLVING       Gram snapshot and solve                         weights written
+READY         weights known, waits for the read side          first row read
+DRAINING      synthesis reads rows and sends residuals        record in record FIFO
+============  ==============================================  =====================
+
+A FILLING slot whose tile is abandoned stays FILLING and waits for the next
+``px_sot``. A DRAINING slot becomes FREE only when its tile's record has been
+written into the record FIFO, because the record and the last residuals still
+use the slot's thresholds and tile number. In unstalled streaming this happens
+about 150 cycles before the ingest needs the slot again, so the rule costs no
+throughput.
+
+Each slot holds its tile number, the configuration active at the tile's first
+beat (ridge and thresholds), the six weights, the offset and the status bits.
+
+Gram accumulator
+----------------
+
+For each pixel with test value ``t`` and references ``r1`` to ``r6``, the
+accumulator adds over the tile:
+
+* ``S_ij = sum r_i r_j`` for ``1 <= i <= j <= 6`` (21 words, 30 bits),
+* ``S_it = sum r_i t`` (6 words, 30 bits),
+* ``S_i = sum r_i`` and ``S_t = sum t`` (7 words, 20 bits).
+
+All sums are exact: ``1024 x 1023^2 < 2^30`` and ``1024 x 1023 < 2^20``. The
+first beat of a tile loads the accumulators instead of adding to them. When
+the tile is complete the 34 words are copied into a snapshot bank, which
+shifts one word a cycle into the solver in this order:
+``S_1 .. S_6, S_t, S_11, S_12 .. S_16, S_22 .. S_66, S_1t .. S_6t``
+(pairs ``i <= j`` in row order).
+
+Solver
+------
+
+Centering
+~~~~~~~~~
+
+The unknowns are ordered offset first. The first elimination step, on the
+offset pivot ``N = 1024``, is exact in integers::
+
+    C_ij = 1024 * S_ij - S_i * S_j      (41-bit signed, exact)
+    C_it = 1024 * S_it - S_i * S_t
+
+Each ``C`` is converted to binary32 (round to nearest, ties to even) and
+multiplied by ``2^-20`` (an exponent change, exact). The results are the
+per-pixel covariances in DN^2. The ridge ``lambda`` is then added to the six
+diagonal entries, rounded once::
+
+    A_ij = f32(C_ij) * 2^-20            (i < j)
+    A_ii = round(f32(C_ii) * 2^-20 + lambda)
+    b_i  = f32(C_it) * 2^-20
+
+Converting the raw 30-bit sums instead would lose up to ``2^-5`` DN^2 in every
+centered entry, so bright flat tiles would turn singular.
+
+Arithmetic
+~~~~~~~~~~
+
+Every solver operation is a fused multiply-add ``fma(a, b, c) = round(a*b + c)``
+in binary32 with one rounding, round to nearest, ties to even. A product is
+``fma(a, b, +0)``. These rules make the result exact to the bit:
+
+* A subnormal input is taken as zero of the same sign.
+* The exact sum is rounded to 24 significant bits with an unbounded exponent.
+  A rounded magnitude below ``2^-126`` gives ``+0``. A rounded magnitude of
+  ``2^128`` or more gives infinity of the result's sign.
+* Every zero result is ``+0``.
+* A NaN input, ``inf * 0``, or ``inf - inf`` gives the NaN ``0x7FC00000``.
+
+Factorization and substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 6 x 6 matrix ``A`` with the right-hand side ``b`` is factored by a
+right-looking Cholesky, which performs the forward substitution on the way.
+``floor = 2^-12`` is the pivot floor::
+
+    for k in 0 .. 5:
+        d = A[k][k]
+        if not (d > floor): the tile is singular, stop
+        r[k] = rsqrt(d)
+        for i in k+1 .. 5:  L[i][k] = fma(A[i][k], r[k], +0)
+        y[k] = fma(b[k], r[k], +0)
+        for i in k+1 .. 5:
+            for j in k+1 .. i:  A[i][j] = fma(-L[i][k], L[j][k], A[i][j])
+            b[i] = fma(-L[i][k], y[k], b[i])
+
+    for k in 5 down to 0:
+        acc = y[k]
+        for j in 5 down to k+1:  acc = fma(-L[j][k], w[j], acc)
+        w[k] = fma(acc, r[k], +0)
+
+Negation is exact. Each ``A[i][j]`` and ``b[i]`` is updated once for each
+``k``, in increasing ``k``, so the schedule of the operations does not change
+the result. The sequence is 21 scalings, 50 updates and 21 back-substitution
+steps, 92 operations and 6 reciprocal square roots a tile.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(d)`` is defined for a positive normal ``d`` with biased exponent ``E``
+and fraction ``F``. With ``e = E - 127``, all values below are unsigned
+integers, and ``>>`` truncates::
+
+    if e is even:  X = (2^23 + F) << 1,  q = e / 2
+    if e is odd:   X = (2^23 + F) << 2,  q = (e - 1) / 2
+    # x = X / 2^24 lies in [1, 4) and d = x * 2^(2q)
+
+    Y0 = TABLE[{e odd, F[22:16]}]                 # 12 fraction bits
+    P0 = Y0 * Y0                                  # 24 fraction bits
+    Q0 = (X * P0) >> 24                           # 24
+    H0 = 3 * 2^24 - Q0                            # 24
+    Y1 = (Y0 * H0) >> 7                           # 30
+    P1 = (Y1 * Y1) >> 30                          # 30
+    Q1 = (X * P1) >> 24                           # 30
+    H1 = 3 * 2^30 - Q1                            # 30
+    Y2 = (Y1 * H1) >> 31                          # 30, about 2^30 / sqrt(x)
+
+``TABLE[i]`` for ``i = {p, k}`` (``p`` the parity bit, ``k`` seven bits) is
+``round_half_up(2^12 / sqrt(xm))`` with ``xm = 2^p * (1 + (k + 0.5) / 128)``,
+computed exactly. The result is packed as::
+
+    if Y2 >= 2^30:  M = (Y2 + 2^6) >> 7,  exponent -q
+    else:           M = (Y2 + 2^5) >> 6,  exponent -q - 1
+    if M == 2^24:   M = 2^23, exponent + 1
+    rsqrt(d) = M * 2^(exponent - 23)
+
+The sign is positive and ``M[22:0]`` is the fraction. The table is generated
+by ``model/gen_rsqrt_table.py`` into ``rtl/cre_rsqrt_table.sv``.
+
+Weights and offset
+~~~~~~~~~~~~~~~~~~
+
+Weight ``w[k]`` belongs to reference ``k + 1``. It is converted to 18-bit
+signed fixed point with 15 fraction bits (range -4 to 4 - 2^-15) as
+``q_k = floor(w[k] * 2^15 + 1/2)``, saturated to ``[-2^17, 2^17 - 1]``. A NaN
+or infinite weight makes the tile singular. A singular tile uses
+``q_k = 0`` for every weight.
+
+The offset is computed last, from the rounded weights, so that rounding the
+weights biases no tile. It is 18-bit signed with 4 fraction bits (range -8192
+to 8192 - 2^-4)::
+
+    num    = S_t * 2^15 - sum_k q_k * S_k          (signed, exact)
+    offset = floor((num + 2^20) / 2^21)            saturated to [-2^17, 2^17 - 1]
+
+Status bits of a tile: ``singular`` (bit 0), ``weight_saturated`` (bit 1, any
+weight clipped), ``offset_saturated`` (bit 2), ``residual_saturated`` (bit 3,
+any pixel clipped). The other bits are zero.
+
+Ridge
+~~~~~
+
+The ridge is a binary32 register with reset value ``2^-6`` (``0x3C800000``).
+Any value is accepted. Between ``2^-10`` and ``2^10`` every covariance matrix,
+including that of a flat tile, gives pivots above the floor, because the
+centered matrix is positive semi-definite and every pivot is at least about
+the ridge. Below ``2^-12`` a flat tile is singular by design.
+
+Synthesis and residual
+----------------------
+
+The read side reads the slot in row order, one row a cycle, alternating banks.
+Each lane holds a current and a next weight set. The next set is loaded while
+the previous tile drains, and takes over on a tile-start flag that travels with
+the tile's first row, so back-to-back tiles need no gap. For each pixel, with
+``t`` and ``r_k`` from the row::
+
+    p        = sum_k q_k * r_k + offset * 2^11             (2^-15 DN units)
+    e        = t * 2^15 - p
+    residual = floor((e + 2^14) / 2^15)   saturated to [-1024, 1023]
+    flag_pos = residual >  threshold_pos
+    flag_neg = residual < -threshold_neg
+
+Residual energy is the sum of ``residual^2`` over the tile (31 bits) and the
+flagged count is the number of pixels with either flag (11 bits).
+
+Each output stream ends in a FIFO, 32 beats for residuals and two records (8
+beats) for records. A row is read only against a free residual FIFO entry, so
+no beat in flight is lost when ``res_tready`` falls. Longer back-pressure keeps
+the slot DRAINING, and the ingest stops at the next tile boundary.
+
+Record
+------
+
+One record of four 64-bit beats follows the tile's last residual into the
+record FIFO. Unlisted bits are zero.
+
+======  =========  ===========================================
+Beat    Bits       Field
+======  =========  ===========================================
+0       [31:0]     tile number
+0       [39:32]    status
+1       [17:0]     weight 1 (reference 1)
+1       [35:18]    weight 2
+1       [53:36]    weight 3
+2       [17:0]     weight 4
+2       [35:18]    weight 5
+2       [53:36]    weight 6
+3       [17:0]     offset
+3       [28:18]    flagged pixel count
+3       [62:32]    residual energy
+======  =========  ===========================================
+
+``rec_tlast`` is high on beat 3.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the clock edge that accepts a tile's last beat to the
+first edge at which its first residual is presented with ``res_tvalid`` high,
+with ``res_tready`` held high. It is at most 512 cycles, one tile period at two
+lanes, because slot ``n`` is written in period ``n``, solved in ``n + 1`` and
+read from ``n + 1`` plus the latency, and its read must end before tile
+``n + 3`` needs it.
+
+==================================================  ======  ========
+Step                                                Budget  Measured
+==================================================  ======  ========
+Gram drain after the last beat                      4
+snapshot transfer, centering and conversion         40
+solve                                               300
+weight conversion and broadcast to the lanes        12
+read, synthesis pipeline and output register        14
+total, last beat in to first residual out           370
+bound (one tile period)                             512
+==================================================  ======  ========
+
+In steady state the residual stream carries one beat a cycle.
+
+Clocks and resets
+-----------------
+
+``clk`` runs the core at 1.000 GHz (base) or 1.050 GHz (ECO). ``clk_reg`` is
+``clk`` divided by two at the chip level, with its rising edges aligned to
+every second rising edge of ``clk``. The register port runs on ``clk_reg``.
+Every path between the two clocks is a timed path of one ``clk`` period. Both
+scan clocks run at 10 ns, in phase.
+
+Every flop has a synchronous reset or none. No domain is asynchronous, so the
+block has no synchronizer.
+
+``rst_n`` resets the core. It is sampled into a three-stage pipeline on
+``clk``, and the core's internal reset is the pipeline's output, so the core
+enters reset three cycles after ``rst_n`` is first seen low. The register
+port samples ``rst_n`` directly on ``clk_reg`` and drops ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` at the first ``clk_reg`` edge that sees
+it low. ``px_ready``, ``res_tvalid`` and ``rec_tvalid`` are forced low from
+the cycle after the first ``clk`` edge that sees ``rst_n`` low. No port
+therefore accepts or offers a transfer once the core's internal reset has
+begun, and the transfers accepted just before it are cleared by it. The ready outputs rise again only after both
+``s_axi_aresetn`` and the core's internal reset have ended.
+
+==================  ============================  ===============================
+Reset               Clears                        Keeps
+==================  ============================  ===============================
+``rst_n``           slots, Gram, solver, read     shadow and active configuration
+                    side, FIFOs, counters,
+                    status, tile number
+``s_axi_aresetn``   shadow and active             the core and its traffic
+                    configuration, AXI state
+==================  ============================  ===============================
+
+Minimum lengths: ``rst_n`` low for 8 ``clk`` cycles, ``s_axi_aresetn`` low for
+4 ``clk_reg`` cycles. These cover the reset pipeline, the clock gates' latches
+and one ``clk_reg`` edge.
+
+Clock gates (``cre_clock_gate``) stop the Gram, solver and synthesis registers
+while they have no work. Each gate's enable includes the internal reset, so a
+synchronous reset reaches every gated flop, and ``scan_en`` drives the test
+enable.
+
+Unit boundaries
+---------------
+
+The core's internal reset ``core_rst_n`` and ``scan_en`` go to every unit.
+The units are:
+
+====================  =====================================================
+Module                Job
+====================  =====================================================
+``cre_ingest``        input register, framing, tile numbers, row packing
+``cre_tile_buffer``   18 macros (``cre_sram_256x64``), channel muxes, slots
+``cre_gram``          ``LANES`` x ``cre_gram_lane``, accumulators, snapshot
+``cre_solver``        centering, conversion, ``cre_fp_fma``,
+                      ``cre_fp_rsqrt``, sequencer, weights and offset
+``cre_synth``         row reads, ``LANES`` x ``cre_synth_lane``, energy,
+                      record, both stream FIFOs
+``cre_regs``          AXI4-Lite, shadow and active configuration, reset
+                      handshake
+``cre_clock_gate``    wrapper around the kit's integrated clock gate
+====================  =====================================================
