@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone. The reviewers
+worked concrete cases through it and reported only faults that they could
+show. The table keeps each finding with its severity, the change that
+followed, and the test or run in this repository that covers it. Bench runs
+are named by their plusargs in ``design.json`` (for example ``test=workload``).
+No requirement was eased for any finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tile n+1's weights arrive while tile n's last rows are still read, so
+       those rows use the wrong weights, or the read side gaps 12 cycles a
+       tile and the latency passes 512 near tile 10.
+     - serious
+     - Each synthesis lane holds a current and a next weight set, switched by
+       a tile-start flag that travels with the tile's first row.
+     - ``test=workload``: 24 back-to-back tiles whose weights change every
+       tile, each residual checked and each tile's latency reported.
+   * - R2
+     - Converting raw 30-bit sums to binary32 loses up to 2^-5 DN^2, so a flat
+       tile at 1000 DN gets a zero or negative first pivot.
+     - serious
+     - The offset step is done exactly in integers (``C_ij = 1024 S_ij - S_i
+       S_j``), and the ridge goes on the centered diagonal.
+     - ``test=numerics``: flat tiles at 0, 100, 512, 1000 and 1023 DN, the
+       one-pixel tile at 1000 DN and a saturated reference, none singular at
+       the default ridge, weights equal to the model's.
+   * - R3
+     - With 14 cycles between read and output, one low cycle of
+       ``res_tready`` finds rows already read and nowhere to hold them.
+     - serious
+     - A 32-beat residual FIFO and a two-record FIFO, and a row is read only
+       against a free entry.
+     - ``test=backpressure``: random short and long drops on both streams, the
+       hold assertion on ``tdata`` and ``tlast``, and the scoreboard.
+   * - R4
+     - A throughput figure of beats x lanes over cycles lets a half-rate
+       design pass.
+     - serious
+     - The figure is residual beats over cycles in steady state.
+     - ``test=halfrate`` reads 0.5, which fails the goal of 1.0;
+       ``test=workload`` reads the goal figure.
+   * - R5
+     - Two writes for one recipe change straddle a tile start, and that tile
+       runs with a set that was never programmed.
+     - minor
+     - Shadow registers and an apply bit; the active set is copied at a
+       tile's first beat, and the interface document names the first tile
+       that uses it.
+     - ``test=config``: a first beat between the two writes, that tile
+       checked against the old set, and reconfiguration at random times.
+   * - R6
+     - At one lane a tile is 1024 beats, and address ``k[8:1]`` wraps.
+     - minor
+     - The buffer stores 140-bit rows of one pixel pair, and at one lane the
+       ingest packs two beats into a row.
+     - An elaboration assertion on rows per tile in ``cre_ingest``, and a
+       synthesis run at each lane count.
+   * - R7
+     - The offset was solved for the unrounded weights, which biases bright
+       tiles by up to 0.09 DN and a saturated weight by hundreds of DN.
+     - minor
+     - The weights are rounded and saturated first, and the offset is
+       computed from them in integers.
+     - ``test=numerics``: bright patterned tiles and a tile with a saturating
+       weight, checked against the model bit for bit.
+   * - R8
+     - Gated control flops see no edge during a synchronous reset, so a valid
+       bit leaves reset at random.
+     - serious
+     - Each clock gate's enable includes its domain's reset, and the minimum
+       reset length covers the gate's latch.
+     - The four-state reset simulation, and gate-level runs of every bench
+       run from random start states.
+   * - R9
+     - With only ``rst_n`` asserted the register port still accepted reads
+       and write-one-to-clear writes.
+     - serious
+     - The ready outputs are low while either reset is asserted and until
+       the core's internal reset has ended.
+     - ``test=reset_core`` and ``test=reset_both``: an access in every
+       ``clk_reg`` cycle around the reset and in the first cycle after it.
+   * - R10
+     - Under back-pressure with all slots busy, a mid-tile ``px_sot`` went to
+       a slot that was still draining.
+     - serious
+     - A mid-tile ``px_sot`` restarts the current slot. The abandoned tile
+       gives no output, counts a framing error and takes a tile number.
+     - ``test=framing``: all slots held full, ``px_sot`` at beat 200, the
+       draining tile and the restarted tile checked against the model.
+   * - R11
+     - The solver and registers did not fit the 31 um band above a centred
+       macro field (94% of it).
+     - serious
+     - The field moves east of centre; the solver takes the band over the two
+       eastern pairs and the north-east corner, and no region is planned
+       above 70%.
+     - The floorplan check's per-region density after placement.
+   * - R12
+     - The stage budget left out the scan flop's clock to output, the skew
+       and the clock derate.
+     - minor
+     - 780 ps for local stages and 730 ps for far ones.
+     - Slow-corner path reports after the clock tree (runs records).
+   * - R13
+     - Only M6 crosses the macro field east-west, and unmuxed read data would
+       take 78% of it.
+     - minor
+     - Each channel muxes its banks to one 140-bit row, and M6 straps stay
+       sparse over the field.
+     - M6 usage over the field from global routing (runs records).
+   * - R14
+     - The 168,000-cell ceiling is above what sign-off fits on this machine.
+     - minor
+     - No change: the ceiling is twice the planned size. The synthesized
+       count is printed on every CI run.
+     - CI's synthesis step.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A slot freed at its last read is refilled while its last residuals
+       and its record still need its thresholds and tile number.
+     - serious
+     - A DRAINING slot becomes FREE only when its record is in the record
+       FIFO.
+     - ``test=backpressure`` with long stalls that keep every slot busy, and
+       ``test=framing`` with all slots full.
+   * - S2
+     - The register port's copy of ``rst_n`` lags the core, so a transfer
+       can be accepted after the core has entered reset.
+     - serious
+     - ``rst_n`` closes the register port at the first ``clk_reg`` edge that
+       sees it, and the core's internal reset follows three ``clk`` cycles
+       after ``rst_n`` is first seen, so the port is closed first.
+     - ``test=reset_core`` and ``test=reset_both`` with ``rst_n`` asserted
+       in each phase of ``clk_reg``.
