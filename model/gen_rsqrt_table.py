@@ -48,8 +48,9 @@ def main():
     arguments = parser.parse_args()
 
     table = fp.rsqrt_table()
-    if len(table) != 256 or max(table) >= 1 << 12:
-        sys.exit("rsqrt table does not fit 256 entries of 12 bits")
+    # the unit stores no seed MSB, so every seed must lie in [2^11, 2^12)
+    if len(table) != 256 or max(table) >= 1 << 12 or min(table) < 1 << 11:
+        sys.exit("rsqrt table does not fit 256 entries in [2048, 4095]")
     arguments.output.write_text(render(table))
     print(f"wrote {arguments.output} ({len(table)} entries)")
 
