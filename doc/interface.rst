@@ -125,9 +125,11 @@ Resets
 ~~~~~~
 
 The specification gives what each reset clears and the minimum lengths
-(``rst_n`` 8 ``clk`` cycles, ``s_axi_aresetn`` 4 ``clk_reg`` cycles). While
-either reset is asserted, and until the core's internal reset has ended, the
-register port's ready outputs are low. While ``rst_n`` is asserted
+(``rst_n`` 8 ``clk`` cycles, ``s_axi_aresetn`` 4 ``clk_reg`` cycles). The
+register port's ready outputs are registered. They are low from the first
+``clk_reg`` edge that sees either reset low until the core's internal reset
+has ended. A master drives no valid while ``s_axi_aresetn`` is low, as AXI
+requires, so the first cycle of that reset accepts nothing. While ``rst_n`` is asserted
 ``px_ready``, ``res_tvalid`` and ``rec_tvalid`` are low. ``s_axi_aresetn``
 alone leaves the pixel link and both streams running, and the next tile to
 start uses the reset configuration.

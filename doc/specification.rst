@@ -54,10 +54,16 @@ every other marker stood in place.
   ``FRAMING_ERRORS``, and its tile number is not reused, so the gap shows in
   the record stream.
 
+* A ``px_sot`` beat that also carries a misplaced ``px_eol`` abandons the new
+  tile at once, so in mid-tile it abandons two tiles, and both take a tile
+  number.
+
 ``px_ready`` is a register output. It is low during reset. Between tiles it is
-high only while the next slot in round-robin order is FREE, so that it can
-fall only after a tile's last beat (or after an abandoned tile). During a
-tile it stays high.
+high only while the slot for the next tile is FREE, so it can fall only after a
+tile's last beat. After an abandoned tile the next tile reuses the abandoned
+tile's slot, and ``px_ready`` stays high. When the beat in a tile's last
+position lacks ``px_eol``, ``px_ready`` can drop for one cycle, because it is
+predicted from the beat's position before the marker is checked.
 
 Tile buffer and slots
 ---------------------
@@ -273,7 +279,9 @@ Rounding the residual to an integer accounts for 0.5 DN of this.
 Each output stream ends in a FIFO, 32 beats for residuals and two records (8
 beats) for records. A row is read only against a free residual FIFO entry, so
 no beat in flight is lost when ``res_tready`` falls. Longer back-pressure keeps
-the slot DRAINING, and the ingest stops at the next tile boundary.
+the slot DRAINING, and the ingest stops at the next tile boundary. A READY slot
+starts DRAINING only when the record FIFO has room for its record, so a held
+``rec_tready`` stops the residual stream at the next tile boundary too.
 
 Record
 ------
@@ -336,14 +344,19 @@ Every flop has a synchronous reset or none. No domain is asynchronous, so the
 block has no synchronizer.
 
 ``rst_n`` resets the core. It is sampled into a three-stage pipeline on
-``clk``, and the core's internal reset is the pipeline's output, so the core
-enters reset three cycles after ``rst_n`` is first seen low. The register
-port samples ``rst_n`` directly on ``clk_reg`` and drops ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` at the first ``clk_reg`` edge that sees
-it low. ``px_ready``, ``res_tvalid`` and ``rec_tvalid`` are forced low from
-the cycle after the first ``clk`` edge that sees ``rst_n`` low. No port
-therefore accepts or offers a transfer once the core's internal reset has
-begun, and the transfers accepted just before it are cleared by it. The ready outputs rise again only after both
+``clk``, and the core's internal reset is the pipeline's output. Let ``E`` be
+the first ``clk`` edge that sees ``rst_n`` low. Then:
+
+* the register port samples ``rst_n`` directly on ``clk_reg`` and drops
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at the first
+  ``clk_reg`` edge at or after ``E`` (edge ``E`` or ``E + 1``),
+* ``px_ready``, ``res_tvalid`` and ``rec_tvalid`` fall at edge ``E + 1``, so
+  the last transfer on the pixel link or a stream can take place at edge
+  ``E + 1`` itself,
+* the core's flops take their reset values at edge ``E + 3``.
+
+No port therefore accepts or offers a transfer once the core's internal reset
+has begun, and the transfers accepted just before it are cleared by it. The ready outputs rise again only after both
 ``s_axi_aresetn`` and the core's internal reset have ended.
 
 ==================  ============================  ===============================
