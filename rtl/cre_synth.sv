@@ -321,8 +321,9 @@ module cre_synth #(
     end
   end
 
+  // Qualify tlast with tvalid, since the FIFO's data flops have no reset
   assign res_tvalid   = residual_valid && stream_open;
-  assign res_tlast    = residual_out[RESIDUAL_BITS-1];
+  assign res_tlast    = res_tvalid && residual_out[RESIDUAL_BITS-1];
   assign residual_pop = res_tvalid && res_tready;
 
   // Sum energy, flagged pixels and clipping over the tile
@@ -461,7 +462,7 @@ module cre_synth #(
 
   assign rec_tvalid = record_valid && stream_open;
   assign rec_tdata  = {1'b0, record_out[62:0]};
-  assign rec_tlast  = record_out[63];
+  assign rec_tlast  = rec_tvalid && record_out[63];
   assign record_pop = rec_tvalid && rec_tready && rec_tlast;
 
   // Report the record
