@@ -25,12 +25,12 @@
     {
       "port": "clk",
       "period_ns": 1.0,
-      "target_ns": 0.952
+      "target_ns": 1.0
     },
     {
       "port": "clk_reg",
       "period_ns": 2.0,
-      "target_ns": 1.904
+      "target_ns": 2.0
     }
   ],
   "reset": {

@@ -161,6 +161,13 @@ def write_case(case, root):
 
 # cases
 
+# Dark test pixels under bright spots of the references, in a tile with a gain
+# of 2, clip residuals of this tile alone. The next tile's residuals then
+# follow while this tile's record is being written.
+CLIPPED_TILE = 10
+CLIPPED_SPOTS = {130: 980, 470: 980, 811: 980}
+
+
 def workload_case():
     rng = np.random.default_rng(1001)
     case = Case("workload")
@@ -170,9 +177,22 @@ def workload_case():
         else:
             low = rng.uniform(20, 500)
             high = low + rng.uniform(150, 500)
-        references = references_for(rng, low, high)
+        spots = None
+
+        # Replace the range only after its draws, so that the later tiles stay the same
+        if index == CLIPPED_TILE:
+            low, high = 300, 700
+            spots = CLIPPED_SPOTS
+        references = references_for(rng, low, high, spots=spots)
         weights = unit_weights(rng)
-        test = combine(rng, references, weights, rng.uniform(-40, 40), defects=int(rng.integers(2, 6)))
+        offset = rng.uniform(-40, 40)
+        defects = int(rng.integers(2, 6))
+        if spots:
+            weights = 2 * weights
+            offset -= 500
+        test = combine(rng, references, weights, offset, defects=defects)
+        if spots:
+            test[list(spots)] = 0
         case.add_tile(tile_of(test, references))
     return case
 
@@ -234,7 +254,75 @@ def numerics_case():
     references = references_for(rng, 850, 1015, noise=3.0)
     test = combine(rng, references, unit_weights(rng), -10.0, noise=0.7)
     case.add_tile(tile_of(test, references))
+
+    # centered words below 2^8: each die one pixel off its level, at its own place
+    pixels = np.tile(np.array([600, 300, 420, 510, 650, 720, 830], dtype=np.int64), (model.TILE_PIXELS, 1))
+    for die in range(1, model.DIES):
+        pixels[100 + 37 * die, die] += 1
+    pixels[900, 0] += 200
+    case.add_tile(pixels)
+
+    # offset at the top of its range, not saturated
+    references = np.stack([to_pixels(425 + rng.uniform(-10, 10) + smooth_pattern(rng, 20)
+                                     + rng.normal(0, 3, model.TILE_PIXELS)) for die in range(6)], axis=1)
+    total = references.sum(axis=1)
+
+    def offset_order(solution):
+        if solution.status & model.STATUS_OFFSET_SATURATED:
+            return 1
+        return 0 if solution.offset == model.FIXED_MAX else -1
+
+    def offset_tile(noise):
+        return bisect(lambda level: tile_of(to_pixels(level - 3.0 * total + noise), references),
+                      offset_order, 8100.0, 8300.0)
+
+    case.add_tile(first_found(rng, offset_tile))
+
+    # weight 1 a few binary32 steps below -4 - 2^-16, so that rounding alone saturates it
+    references = references_for(rng, 150, 250, noise=6.0)
+    deviation = references[:, 0] - references[:, 0].mean()
+
+    def weight_order(solution):
+        if not solution.float_weights:
+            return 1
+        weight = solution.float_weights[0]
+        if weight > 0xC080003F:
+            return -1
+        return 0 if weight >= 0xC0800021 else 1
+
+    def weight_tile(noise):
+        return bisect(lambda slope: tile_of(to_pixels(600 + slope * deviation + noise), references),
+                      weight_order, -4.01, -3.99)
+
+    case.add_tile(first_found(rng, weight_tile))
     return case
+
+
+def first_found(rng, search, attempts=8):
+    """The first tile that search(noise) finds, with fresh noise for each attempt."""
+    for attempt in range(attempts):
+        pixels = search(rng.normal(0, 1, model.TILE_PIXELS))
+        if pixels is not None:
+            return pixels
+    raise RuntimeError("no tile found in %d attempts" % attempts)
+
+
+def bisect(make_tile, order, low, high):
+    """A tile make_tile(x) with low <= x <= high whose solution order() maps to 0, or None.
+
+    order gives -1 where x must rise and 1 where it must fall.
+    """
+    for step in range(40):
+        middle = (low + high) / 2
+        pixels = make_tile(middle)
+        outcome = order(model.solve_snapshot(model.gram_snapshot(pixels)))
+        if outcome == 0:
+            return pixels
+        if outcome < 0:
+            low = middle
+        else:
+            high = middle
+    return None
 
 
 def framing_case():

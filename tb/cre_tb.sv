@@ -201,6 +201,7 @@ module cre_tb;
   logic [32:0] res_hold_beat;
   bit rec_hold_valid;
   logic [64:0] rec_hold_beat;
+  int reserve_reported;
 
   // Reset episodes seen at the clock edges
   bit core_episode;
@@ -289,6 +290,7 @@ module cre_tb;
   // Monitor every output at the clk edges, in one block so that its steps keep their order
   always @(posedge clk) begin
     bit episode_ended;
+    int tiles_begun;
     episode_ended = 1'b0;
 
     // Track reset episodes
@@ -393,6 +395,7 @@ module cre_tb;
       residual_tiles = 0;
       residual_first_pending = 1'b1;
       last_accept_cycle = 0;
+      reserve_reported = -1;
     end
     if (!core_episode) begin
       if (res_tvalid === 1'b1 && residual_first_pending && residual_tiles < MAX_TILES) begin
@@ -430,6 +433,15 @@ module cre_tb;
                          record_mem[record_index][63:0], rec_tlast, rec_tdata));
         end
         record_index = record_index + 1;
+      end
+
+      // A tile starts draining only against room for its record, so no more than two
+      // tiles have residuals out ahead of their records
+      tiles_begun = (residual_index + BEATS_PER_TILE - 1) / BEATS_PER_TILE;
+      if (tiles_begun - record_index / 4 > 2 && tiles_begun != reserve_reported) begin
+        fail($sformatf("residuals of tile %0d came out with %0d records still to take", tiles_begun - 1,
+                       tiles_begun - 1 - record_index / 4));
+        reserve_reported = tiles_begun;
       end
     end
   end
@@ -581,6 +593,7 @@ module cre_tb;
     rec_hold_valid = 1'b0;
     res_hold_beat = '0;
     rec_hold_beat = '0;
+    reserve_reported = -1;
     core_episode = 1'b0;
     core_first_low = 0;
     core_reg_first_low = 0;
@@ -1029,16 +1042,22 @@ module cre_tb;
     rec_ready_mode = rec_mode;
     check_register(ADDR_ID, ID_VALUE, "ID");
 
-    // Hold the records back for three tile periods once, so that the record FIFO fills
+    // Hold the records back once with the residuals flowing, until two tiles wait for their
+    // records and three tile periods more, so that the record FIFO fills and the read side stops
     if (rec_mode == READY_RANDOM) begin
       fork
         begin
           while (residual_tiles < 4) @(posedge clk);
           #(drive_ns);
           rec_ready_mode = READY_HOLD;
+          res_ready_mode = READY_ALWAYS;
           $display("cycle %0d: records held", cycle);
+          while (residual_tiles - record_index / 4 < 2) @(posedge clk);
+          #(drive_ns);
+          $display("cycle %0d: %0d tiles wait for their records", cycle, residual_tiles - record_index / 4);
           clk_wait(3 * BEATS_PER_TILE);
           rec_ready_mode = READY_RANDOM;
+          res_ready_mode = res_mode;
           $display("cycle %0d: records released", cycle);
         end
       join_none
@@ -1262,6 +1281,14 @@ module cre_tb;
 
     // Run the short case clean from tile 0
     finish_case(100000);
+    check_counters();
+
+    // Reset again with the engine idle, after a tile count that is not a multiple of the
+    // three slots, then run the case once more from tile 0
+    if (complete_tiles % 3 == 0) fail("the idle reset needs a tile count that is not a multiple of three");
+    clk_wait(32);
+    pulse_core_reset($urandom % 2);
+    run_case(100000);
     check_counters();
   endtask
 
