@@ -1,0 +1,120 @@
+# Computed-reference engine build
+
+BUILD ?= build
+LANES ?= 2
+PERIOD ?= 952
+THREADS ?= 8
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/cre_func.sdc
+SHIFT_SDC := constraints/cre_shift.sdc
+SYNTH_DIR = $(BUILD)/cre
+STAMPS = $(BUILD)/stamps
+EQUIV_NAME ?= synth
+EQUIV_DIR = $(shell mkdir -p $(SYNTH_DIR) && realpath $(SYNTH_DIR))/equiv_$(EQUIV_NAME)
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
+
+all: synth equiv route picture gds
+
+# Stage stamps
+# A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
+# depends on its stamp is redone when the content of its inputs changes and not when only their dates do. Inputs that
+# are built are made first. Use: $(eval $(call content_stamp,NAME,FILES,SETTINGS)), then depend on $(STAMPS)/NAME.hash.
+STAMP = $(PYTHON) scripts/stamp.py
+
+define content_stamp
+$(STAMPS)/$(1).hash: FORCE $(2)
+	@$(STAMP) $$@ $(2) --vars "$(3)"
+endef
+
+$(eval $(call content_stamp,synth,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS)))
+$(eval $(call content_stamp,equiv_$(EQUIV_NAME),$(EQUIV_NETLIST) tools/equiv/job.yaml.in,LANES=$(LANES) REMOVE=$(EQUIV_REMOVE) VT=$(EQUIV_VT) IGNORED=$(EQUIV_IGNORED)))
+
+# Synthesis
+$(SYNTH_DIR)/synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/rtl && cp -r rtl $(SYNTH_DIR)/rtl
+	@echo "synthesis: cre_top, LANES=$(LANES), $(PERIOD) ps, $(SYNTH_VT), $(THREADS) threads"
+	@$(SYNTH_RUN) || { tail -n 30 $(SYNTH_DIR)/synth.log; echo "synthesis failed, log in $(SYNTH_DIR)/synth.log"; exit 1; }
+	@$(PYTHON) scripts/cell_count.py $@ $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --macro fakeram_256x64 \
+	    >$(SYNTH_DIR)/synth_count.txt
+
+synth: $(SYNTH_DIR)/synth.v
+	@echo "synthesized netlist $(SYNTH_DIR)/synth.v"
+	@cat $(SYNTH_DIR)/synth_count.txt
+
+# Equivalence of a netlist with the RTL
+# The reference is read from the copy of the RTL that synthesis read, so an edit in between can't make them differ.
+$(SYNTH_DIR)/equiv_$(EQUIV_NAME).pass: $(STAMPS)/equiv_$(EQUIV_NAME).hash
+	@rm -rf $(EQUIV_DIR) $@
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
+	@if [ -n "$(EQUIV_REMOVE)" ]; then \
+	    $(PYTHON) scripts/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(foreach port,$(EQUIV_REMOVE),--port $(port)); \
+	else cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v; fi
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	@$(EQUIV_REF_RUN) || { cat $(EQUIV_DIR)/ref.log; echo "equivalence: reference failed"; exit 1; }
+	@$(EQUIV_JOB)
+	@$(EQUIV_RUN); status=$$?; tail -n 5 $(EQUIV_DIR)/check.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), log in $(EQUIV_DIR)"; exit 1; fi
+	@echo "equivalence: PASS"
+	@touch $@
+
+equiv: $(SYNTH_DIR)/equiv_$(EQUIV_NAME).pass
+
+# Equivalence of the routed netlist, with scan shift held off and the scan outputs taken off
+ROUTED_NETLIST ?= $(SYNTH_DIR)/final.v
+PHYSICAL_CELLS ?= TAPCELL_ASAP7_75t_L $(foreach vt,L SL,$(foreach cell,FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+                  $(cell)_ASAP7_75t_$(vt)))
+
+equiv-route:
+	@$(MAKE) --no-print-directory equiv EQUIV_NAME=route EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_REMOVE=scan_out \
+	    EQUIV_VT="LVT SLVT" EQUIV_IGNORED="$(PHYSICAL_CELLS)"
+
+# Layout stages
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+floorplan place cts route final gds picture:
+	@echo "layout: flow/flow.mk is missing"; exit 1
+endif
+
+# Tests
+UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
+MODEL_TESTS := $(sort $(wildcard model/test_*.py))
+
+test:
+	@failed=0; passed=0; \
+	for script in $(UNIT_TESTS) tests/bench/run.sh tests/xreset/run.sh "tests/xreset/run.sh --bad"; do \
+	    echo "== $$script"; \
+	    if [ ! -f $${script%% *} ]; then echo "missing: $$script"; failed=$$((failed + 1)); continue; fi; \
+	    if bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for script in $(MODEL_TESTS); do \
+	    echo "== $$script"; \
+	    if $(PYTHON) $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	if [ -z "$(UNIT_TESTS)" ]; then echo "missing: tests/unit/*/run.sh"; failed=$$((failed + 1)); fi; \
+	if [ -z "$(MODEL_TESTS)" ]; then echo "missing: model/test_*.py"; failed=$$((failed + 1)); fi; \
+	echo "tests: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Sign-off
+signoff: all
+	signoff run signoff/cre.toml
+
+# Constraints and taps before routing, on the placed DEF once layout gives one
+EARLY_INPUT ?= $(SYNTH_DIR)/synth.v
+
+signoff-early: $(EARLY_INPUT)
+	signoff run signoff/cre.toml --early $(EARLY_INPUT)
