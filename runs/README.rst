@@ -1,0 +1,62 @@
+Layout runs
+===========
+
+Every layout run of the engine is listed here, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) at the
+implementation period of 952 ps, from the flow's own timing: ideal clocks up to placement, the built tree after
+it, placement estimates up to the tree and global-route estimates or extracted wires after it. Hold is the worst of
+both corners. Overflow is the global router's count of tracks short at the end of the stage. Utilization counts
+cells, taps and macros over the core. The macros have a typical view only, so every figure that runs through them
+is an estimate.
+
+All runs below read a netlist synthesized from the RTL of the working tree at that time with the project's own
+synthesis script (``make synth``) into the layout build folder, not a released netlist.
+
+=====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
+Run    Netlist                   Stage       WNS (ps)  TNS     Hold (ps)   Overflow  DRC    Util.  Outline (um)        Runtime  Threads
+=====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
+L1     75,902 cells, 13,282 fl.  placement   +39.6     0       not timed   0                65.9%  243.972 x 162.540   22 s     8
+L2     75,686 cells, 13,262 fl.  placement   +46.3     0       not timed   0                66.9%  243.864 x 162.540   37 s     8
+L3     as L2                     clock tree  +25.2     0       +10.0       0                68.3%  243.864 x 162.540   53 s     8
+L4     as L2                     routing     +28.8 g   0       +8.7 g      0         34     68.8%  243.864 x 162.540   47 s     8
+L5     as L2                     routing     -39.0 g   -41.5   +8.0 g      0         0      68.3%  243.864 x 162.540   173 s    8
+L6     as L2                     routing     +31.0     0       +5.4        0         0      68.2%  243.864 x 162.540   147 s    8
+L7     as L2                     routing     +45.2     0       +5.4        0         0      68.3%  243.864 x 162.540   128 s    4
+L8     75,580 cells, 13,087 fl.  routing     +29.9     0       +7.4        0         0      68.6%  243.540 x 162.270   112 s    8
+L9     as L8                     routing     +27.8     0       +7.8        0         0      68.3%  243.540 x 162.270   121 s    8
+=====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
+
+A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
+count of faults left. Runtime is the sum of the stages that the run redid. The outline of L5 and later is that of
+L2, though the macro field inside it moved.
+
+Run L7 is the whole flow from the floorplan with the tree builder's defaults and no CTS_ARGS. Its tree reached
+325.3 ps of insertion and 51.1 ps of spread at SS (191.5 and 31.6 ps at FF) on the extracted wires, with 89,350
+cells, 10.0% of them SLVT, and 5,905 hold buffers. A run with a 40 ps bound on skew in CTS_ARGS gave the same
+figures to the digit. The router left no fault, and a fresh check of its database found none either.
+
+Run L8 is the flow with the denser power grid, on a netlist synthesized later from the working tree. Its tree
+reached 322.4 ps of insertion and 50.9 ps of spread at SS (187.8 and 28.0 ps at FF) on the extracted wires, with
+89,867 cells, 8.1% of them SLVT, and 6,113 hold buffers. Again the router left no fault and a fresh check found
+none. The early sign-off check (constraints and taps) was run once on the placement of L7 in a private copy of
+the project: taps, exceptions and constrained endpoints passed, and the constraint check failed only on the
+clock target, which the design settings give as 0.952 ns while the functional mode runs at 1.000 ns.
+
+Records of the runs that decided something:
+
+* ``layout_regions.rst``: unit regions reach the logic between registers (L1 to L2).
+* ``layout_clock_tree.rst``: the first clock tree with the macros on the register tree (L3).
+* ``layout_macro_spacing.rst``: gaps between the macros clear the router's faults (L4 to L5).
+* ``layout_macro_clocks.rst``: a buffer for each macro's clock brings the tree within its limits (L5 to L6).
+* ``layout_scan_chains.rst``: the chains and their inversion, for the shift test (L6, L8).
+* ``layout_power_grid.rst``: denser straps for the static drop (L7 to L8).
+* ``layout_port_buffers.rst``: a buffer on every port for the sign-off's electrical check (L8 to L9).
+
+The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
+
+On run L9 the sign-off's slack, electrical, clock, placement, grid, macro and routing checks passed, each run
+alone from a private copy of the project (see ``layout_port_buffers.rst``).
+
+Not run on any of these layouts: a whole sign-off run (and with it DRC, LVS and the checks of the bench), the
+sign-off's static IR drop with the workload's activity, the equivalence check of a placed or routed netlist, a
+shift simulation of the chains, and a count of M6 use over the macro field. ASAP7 has no antenna rules, so no
+antenna repair runs.
