@@ -79,12 +79,8 @@ equiv-route:
 	    EQUIV_VT="LVT SLVT" EQUIV_IGNORED="$(PHYSICAL_CELLS)"
 
 # Layout stages
-ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
-else
-floorplan place cts route final gds picture:
-	@echo "layout: flow/flow.mk is missing"; exit 1
-endif
+include flow/checks.mk
 
 # Tests
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
@@ -110,8 +106,12 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
+# Whole sign-off, then the project's own checks, which run even where sign-off fails
 signoff: all
-	signoff run signoff/cre.toml
+	@status=0; \
+	signoff run signoff/cre.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one
 EARLY_INPUT ?= $(SYNTH_DIR)/synth.v

@@ -28,3 +28,13 @@ reason = "scan chains are stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tdata[63]", "res_tdata[13]", "res_tdata[14]", "res_tdata[15]", "res_tdata[29]", "res_tdata[30]", "res_tdata[31]", "s_axi_bresp", "s_axi_rresp"]
+reason = "bits that the interface document defines as zero, and responses that are always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "the register port takes whole words only, so byte strobes, protection and the byte address bits are ignored, as the interface document says"

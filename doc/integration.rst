@@ -1,0 +1,88 @@
+Integration notes
+=================
+
+The engine is delivered as one flat hard block, ``cre_top``, at ``LANES = 2``.
+You instantiate it 16 times on the chip, one for each sensor tap. This page
+lists what you need to place, clock, power and time it. Port and register
+behaviour is in the interface document (*Computed-reference engine
+interface*).
+
+Views
+-----
+
+``make handoff`` builds every view from the committed files into
+``build/cre/handoff/``:
+
+==================  ==========================================================
+View                Use
+==================  ==========================================================
+``cre_top.gds``     layout, merged with the kit's cells and the SRAM abstracts
+``cre_top.lef``     abstract for placement and routing at the top
+``cre_top_*.lib``   timing views, one for each corner, written one corner a
+                    session from an SDC without the port driving cells
+``cre_top.v``       routed netlist with scan stitched
+``cre_top_*.spef``  parasitics of the routed block, one for each corner
+``cre_top.sdc``     the block's functional constraints at the base period
+==================  ==========================================================
+
+The ECO revision at 1.05 GHz has its own set, built by ``make eco-handoff``
+into ``build/cre/eco/handoff/``. Its pins, outline and clock tree equal the
+base revision's.
+
+Placement and pins
+------------------
+
+The outline is 3:2 with its long side east-west. The pixel link enters on the
+west edge, both streams leave on the east edge, and the register port, clocks,
+resets and scan ports are on the north edge. Place the block so that the
+aligner is to its west and the classifier to its east. Signal pins use M4 to
+M7. Nothing of the block's routing is above M7, and M8 and M9 hold only its
+power grid.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``clk_reg`` must come from one clock controller, with ``clk_reg``
+at half the frequency and its rising edges aligned to every second rising edge
+of ``clk``. Paths between them are timed as ordinary single-cycle paths of
+``clk``, so the skew between the two roots counts in full against them. The
+block's insertion delay is at most 380 ps at every corner, so balance every
+block of the chip to that figure. The block does not borrow skew.
+
+In scan shift both clock ports take the 10 ns test clock in phase. Sixteen
+chains run from ``scan_in[i]`` to ``scan_out[i]``: fifteen on ``clk`` and one
+on ``clk_reg``. The scan flops have an inverting output, so a chain may invert
+its data; the chain table in the build folder gives each chain's length and
+whether it inverts.
+
+``rst_n`` and ``s_axi_aresetn`` are synchronous to their own clocks and active
+low. Hold them for their minimum lengths (8 ``clk`` cycles and 4 ``clk_reg``
+cycles). Apply ``s_axi_aresetn`` at power-up together with ``rst_n``, because
+the register domain's state is undefined until it is reset.
+
+Timing budgets
+--------------
+
+The block meets the budgets below at the slow corner with 5% on-chip variation
+and the specification's uncertainties. They count from the mean clock arrival
+at the block's registers.
+
+============================  =================  ===============================
+Interface                     Share of period    Left to the top (1.05 GHz)
+============================  =================  ===============================
+pixel link inputs             40% inside         60% (571 ps)
+residual and record streams   45% inside         55% (524 ps)
+register port                 55% of ``clk_reg`` 45% (857 ps)
+============================  =================  ===============================
+
+Every output comes from a register. Every input is registered at the edge of
+the block, except that ``px_valid`` and ``px_sot`` also reach the next value
+of ``px_ready`` through a few gates.
+
+Power
+-----
+
+The grid is fed from M9 pins over the whole block. Each SRAM counts as 2.5 mW
+in the static drop, which the block holds to 3% of the supply on each rail.
+The chip's own drop adds to the block's, so the top's share of the budget is
+3% less the block's measured figure.

@@ -1,0 +1,100 @@
+# Checks on the final layout
+
+CHECKS_DIR ?= $(LAYOUT_DIR)/checks
+CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(CHECKS_DIR)/final.v
+CHECK_THREADS ?= 4
+SLVT_LIMIT_PCT ?= 35
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+CHECK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBS = $(foreach vt,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+              $(CHECK_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              $(CHECK_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+              $(CHECK_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+              $(CHECK_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SCAN_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) $(foreach lib,$(SCAN_LIBS),--lib $(lib)) \
+             $(foreach model,$(SCAN_MODELS),--model $(model)) --threads $(CHECK_THREADS)
+CLOCK_TREE = CLOCK_DEF=$(CHECK_DEF) CLOCK_THREADS=$(CHECK_THREADS) PERIOD=$(PERIOD) FLOW_HOME=$(FLOW_HOME) \
+             openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_tree.tcl
+VT_SHARE = $(PYTHON) scripts/vt_share.py --macro fakeram_256x64 --limit $(SLVT_LIMIT_PCT)
+
+.PHONY: checks checks-bad scan-shift clock-tree vt-share floorplan-final scan-shift-bad clock-tree-bad vt-share-bad
+
+# Netlist of the final layout
+$(SCAN_NETLIST): $(CHECK_DEF) scripts/def_netlist.tcl
+	@mkdir -p $(dir $@)
+	@NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@.part FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/def_netlist.tcl >$(CHECKS_DIR)/netlist.log 2>&1 || \
+	    { tail -n 20 $(CHECKS_DIR)/netlist.log; echo "checks: no netlist from $(CHECK_DEF)"; exit 1; }
+	@mv $@.part $@
+
+# Shift every scan chain of the final netlist
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS_DIR)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --build $(CHECKS_DIR)/scan --report $(CHECKS_DIR)/scan_shift.txt
+
+# Clock insertion, skew and clock slew in each mode and corner
+clock-tree: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	CLOCK_OUT=$(CHECKS_DIR) $(CLOCK_TREE)
+
+# SLVT share of the logic cells
+vt-share: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(VT_SHARE) --def $(CHECK_DEF) --report $(CHECKS_DIR)/vt_share.txt
+
+# Utilization, pin sides and the other floorplan targets on the final layout
+floorplan-final: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_FLOORPLAN) --def $(CHECK_DEF) >$(CHECKS_DIR)/floorplan.txt; status=$$?; \
+	    cat $(CHECKS_DIR)/floorplan.txt; exit $$status
+
+# Run every check, even after one fails
+checks:
+	@failed=""; \
+	for check in vt-share floorplan-final clock-tree scan-shift; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+
+# Bad inputs
+# Each target passes only when its check fails on the bad input, and for the reason the input was made for.
+vt-share-bad: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/vt_share/all_slvt.sed $(CHECK_DEF) >$(CHECKS_DIR)/bad/all_slvt.def
+	@if $(VT_SHARE) --def $(CHECKS_DIR)/bad/all_slvt.def >$(CHECKS_DIR)/bad/vt_share.log; then \
+	    cat $(CHECKS_DIR)/bad/vt_share.log; echo "vt-share-bad: the check passed a layout of SLVT cells"; exit 1; fi
+	@tail -n 1 $(CHECKS_DIR)/bad/vt_share.log
+	@grep -q '^FAIL vt share: SLVT' $(CHECKS_DIR)/bad/vt_share.log || \
+	    { echo "vt-share-bad: the check failed for another reason"; exit 1; }
+	@rm -f $(CHECKS_DIR)/bad/all_slvt.def
+	@echo "vt-share-bad: the check failed as it should"
+
+scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/scan_shift/scan_enable_off.sed $(SCAN_NETLIST) >$(CHECKS_DIR)/bad/scan_enable_off.v
+	@if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/scan_enable_off.v --build $(CHECKS_DIR)/bad/scan \
+	    >$(CHECKS_DIR)/bad/scan_shift.log; then \
+	    cat $(CHECKS_DIR)/bad/scan_shift.log; echo "scan-shift-bad: the check passed a flop held out of shift"; exit 1; fi
+	@grep 'wrong\|^FAIL' $(CHECKS_DIR)/bad/scan_shift.log | grep -v ' 0 wrong'
+	@grep -q '^FAIL scan shift: chains .* shifted wrong bits' $(CHECKS_DIR)/bad/scan_shift.log || \
+	    { echo "scan-shift-bad: the check failed for another reason"; exit 1; }
+	@echo "scan-shift-bad: the check failed as it should"
+
+clock-tree-bad: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)/bad/clock
+	@if CLOCK_OUT=$(CHECKS_DIR)/bad/clock CLOCK_EXTRA_SDC=tests/cases/clock_tree/tight_limits.sdc $(CLOCK_TREE) \
+	    >$(CHECKS_DIR)/bad/clock_tree.log; then \
+	    cat $(CHECKS_DIR)/bad/clock_tree.log; echo "clock-tree-bad: the check passed a 5 ps clock slew limit"; exit 1; fi
+	@grep 'over the slew limit\|^FAIL' $(CHECKS_DIR)/bad/clock_tree.log
+	@[ $$(grep -c 'over: .* clock pins over the slew limit' $(CHECKS_DIR)/bad/clock_tree.log) -eq 4 ] || \
+	    { echo "clock-tree-bad: the slew limit was not failed in every mode and corner"; exit 1; }
+	@echo "clock-tree-bad: the check failed as it should"
+
+checks-bad: vt-share-bad clock-tree-bad scan-shift-bad
