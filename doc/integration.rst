@@ -67,13 +67,13 @@ The block meets the budgets below at the slow corner with 5% on-chip variation
 and the specification's uncertainties. They count from the mean clock arrival
 at the block's registers.
 
-============================  =================  ===============================
-Interface                     Share of period    Left to the top (1.05 GHz)
-============================  =================  ===============================
-pixel link inputs             40% inside         60% (571 ps)
-residual and record streams   45% inside         55% (524 ps)
-register port                 55% of ``clk_reg`` 45% (857 ps)
-============================  =================  ===============================
+============================  ====================  ===============================
+Interface                     Share of period       Left to the top (1.05 GHz)
+============================  ====================  ===============================
+pixel link inputs             40% inside            60% (571 ps)
+residual and record streams   45% inside            55% (524 ps)
+register port                 55% of ``clk_reg``    45% (857 ps)
+============================  ====================  ===============================
 
 Every output comes from a register. Every input is registered at the edge of
 the block, except that ``px_valid`` and ``px_sot`` also reach the next value

@@ -317,17 +317,22 @@ lanes, because slot ``n`` is written in period ``n``, solved in ``n + 1`` and
 read from ``n + 1`` plus the latency, and its read must end before tile
 ``n + 3`` needs it.
 
-==================================================  ======  ========
+==================================================  ======  ===============
 Step                                                Budget  Measured
-==================================================  ======  ========
-Gram drain after the last beat                      4
-snapshot transfer, centering and conversion         40
-solve                                               300
-weight conversion and broadcast to the lanes        12
-read, synthesis pipeline and output register        14
-total, last beat in to first residual out           370
-bound (one tile period)                             512
-==================================================  ======  ========
+==================================================  ======  ===============
+Gram drain after the last beat                      4       4
+snapshot transfer, centering and conversion         40      38, overlapped
+solve                                               300     228 in all
+weight conversion and broadcast to the lanes        12      3
+read, synthesis pipeline and output register        14      11
+total, last beat in to first residual out           370     246
+bound (one tile period)                             512     512
+==================================================  ======  ===============
+
+The measured column comes from the testbench's workload run (``FIGURE
+tile_latency_cycles``) and the solver's unit test. The solve overlaps the
+snapshot transfer, so the 228 cycles count from the snapshot's first word to
+the weights.
 
 In steady state the residual stream carries one beat a cycle.
 
@@ -398,3 +403,88 @@ Module                Job
                       handshake
 ``cre_clock_gate``    wrapper around the kit's integrated clock gate
 ====================  =====================================================
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from the synthesized area at 62%
+utilization of cells and macros over the core, at 3:2 with the long side
+east-west. The layout flow's settings hold the numbers and their derivation.
+
+The 18 macros (16.72 x 42.00 um each) stand as six columns by three rows, flush
+with the south core edge and east of the centre. Columns stand in facing pairs,
+the bank-0 column mirrored (pins east) and the bank-1 column unmirrored (pins
+west), around a channel of about 14 um. Pair ``s`` holds slot ``s``, and row
+``w`` holds word ``w``. The channel holds the slot's address and write-data
+registers, its read-data registers and the bank mux, so only one 140-bit row
+leaves it. The regions of the units follow the data flow:
+
+==================  =====================================  ================================
+Region              Units                                  Reason
+==================  =====================================  ================================
+west band, 60 um    ``u_ingest``, ``u_gram``               under the pixel link pins
+north band, west    ``u_regs``, ``u_status``               under the register port pins
+north band, east    ``u_solver``                           end of the snapshot chain
+east band           ``u_synth``                            beside the read channels, under
+                                                           the stream pins
+channels            slot ``s`` of ``u_buffer``             next to the macro pins
+==================  =====================================  ================================
+
+No region is planned above 70% density. M5 and M7 run north-south, so M6 is
+the only horizontal signal layer over the field, and its power straps stay
+sparse there. Signals use M1 to M7, and M8 and M9 carry only power. The grid is
+fed from M9 pins, with M5 straps joining the macros' M4 supply pins.
+
+Clock tree
+----------
+
+``clk`` has one tree for the flops, the three clock gates and the 18 macro
+clock pins. The macros are taken off the clock before the tree is built and
+are then hung, each through a buffer of its own, on the register tree, so
+that they are not clocked ahead of the flops. ``clk_reg``'s tree is delayed at
+its root to ``clk``'s mean insertion, because paths between the two clocks are
+timed as ordinary one-cycle paths. Insertion is at most 380 ps and skew at
+most 60 ps at every corner, and no stage relies on useful skew. The tree uses
+LVT buffers.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, with an inverting output). Sixteen chains
+are stitched by location after global placement: fifteen on ``clk`` and one on
+``clk_reg``, so that no chain mixes clocks. The clock gates take ``scan_en`` as
+their test enable, and ``scan_en`` has its own buffer tree. In shift mode both
+clocks run at 10 ns in phase.
+
+Budgets
+-------
+
+A stage at 952 ps leaves about 780 ps for logic and wire when its two
+registers are close, and about 730 ps when they are far apart:
+
+==========================================  =========  =========
+Item (ps)                                   Local      Far
+==========================================  =========  =========
+period                                      952        952
+setup uncertainty                           30         30
+scan flop clock to output and setup         105        105
+skew and clock derate after CRPR            15         60
+data derate, 5% of the logic                37         35
+left for logic and wire                     765        722
+==========================================  =========  =========
+
+Far stages are the field crossings, the snapshot chain, the weight broadcast
+and the paths between ``clk`` and ``clk_reg``. Every input is registered at
+the block's edge and every output leaves from a register, so the port budgets
+(40% of the period on the pixel link, 45% on the streams, 55% of ``clk_reg``
+on the register port) hold a register, a wire and a buffer.
+
+The static IR drop is held to 3% of the supply on each rail with each macro
+taken as 2.5 mW. At the typical corner's 0.70 V that is 21 mV. The block's own
+figure is what the chip's budget loses to it.
+
+The tile period at two lanes is 512 cycles. The Gram drains 4 cycles after
+the last beat, the solve takes 228 cycles from the snapshot's first word, and
+the read side's pipeline 11 cycles, so the measured latency is 246 cycles,
+half the bound. Each FMA stage added would cost about 24 cycles and each
+square-root stage about 6.
