@@ -21,7 +21,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
-all: synth equiv route picture gds
+all: synth equiv route picture gds equiv-route eco eco-equiv
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -81,6 +81,7 @@ equiv-route:
 # Layout stages
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # Tests
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
@@ -111,6 +112,8 @@ signoff: all
 	@status=0; \
 	signoff run signoff/cre.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/cre_eco.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/7_eco.def CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one
