@@ -21,7 +21,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
-all: synth equiv route picture gds equiv-route eco eco-equiv
+all: synth equiv route picture gds equiv-route handoff eco eco-equiv
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -70,11 +70,11 @@ $(SYNTH_DIR)/equiv_$(EQUIV_NAME).pass: $(STAMPS)/equiv_$(EQUIV_NAME).hash
 equiv: $(SYNTH_DIR)/equiv_$(EQUIV_NAME).pass
 
 # Equivalence of the routed netlist, with scan shift held off and the scan outputs taken off
-ROUTED_NETLIST ?= $(SYNTH_DIR)/final.v
+ROUTED_NETLIST ?= $(LAYOUT_DIR)/checks/final.v
 PHYSICAL_CELLS ?= TAPCELL_ASAP7_75t_L $(foreach vt,L SL,$(foreach cell,FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
                   $(cell)_ASAP7_75t_$(vt)))
 
-equiv-route:
+equiv-route: $(ROUTED_NETLIST)
 	@$(MAKE) --no-print-directory equiv EQUIV_NAME=route EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_REMOVE=scan_out \
 	    EQUIV_VT="LVT SLVT" EQUIV_IGNORED="$(PHYSICAL_CELLS)"
 

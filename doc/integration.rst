@@ -13,21 +13,25 @@ Views
 ``make handoff`` builds every view from the committed files into
 ``build/cre/handoff/``:
 
-==================  ==========================================================
-View                Use
-==================  ==========================================================
-``cre_top.gds``     layout, merged with the kit's cells and the SRAM abstracts
-``cre_top.lef``     abstract for placement and routing at the top
-``cre_top_*.lib``   timing views, one for each corner, written one corner a
-                    session from an SDC without the port driving cells
-``cre_top.v``       routed netlist with scan stitched
-``cre_top_*.spef``  parasitics of the routed block, one for each corner
-``cre_top.sdc``     the block's functional constraints at the base period
-==================  ==========================================================
+============================  ==========================================================
+View                          Use
+============================  ==========================================================
+``cre_top.gds``               layout, merged with the kit's cells and the SRAM abstracts
+``cre_top.lef``               abstract for placement and routing at the top
+``cre_top_{ss,tt,ff}.lib``    timing views, one for each corner, each written in a
+                              session of its own from an SDC without the port
+                              driving cells
+``cre_top.v``                 routed netlist with scan stitched, without fill, decap
+                              and tap cells
+``cre_top_physical.v``        the same with every cell and the power pins
+``cre_top_{ss,tt,ff}.spef``   parasitics of the routed block; the kit has one set of
+                              extraction rules, so the three files are equal
+``cre_top.sdc``               the block's functional constraints at the base period
+============================  ==========================================================
 
-The ECO revision at 1.05 GHz has its own set, built by ``make eco-handoff``
-into ``build/cre/eco/handoff/``. Its pins, outline and clock tree equal the
-base revision's.
+The ECO revision at 1.05 GHz is handed over as its own database, DEF, GDS and
+netlist in ``build/cre/eco/``. Its pins, outline and clock tree equal the base
+revision's.
 
 Placement and pins
 ------------------

@@ -139,13 +139,23 @@ estimate_parasitics -placement
 
 # Report the trees at each corner
 set report [open $out/cts_report.txt w]
+set both {}
 foreach clock {clk clk_reg} {
     dict for {corner pins} [::clock_arrival::sinks $clock] {
         set times [dict values $pins]
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         puts $report "clock $clock corner $corner sinks [llength $times] insertion_ps [format %.1f $high] mean_ps [format %.1f [::clock_arrival::mean $pins]] spread_ps [format %.1f [expr {$high - $low}]]"
+        dict lappend both $corner {*}$times
     }
+}
+
+# Report the spread over both clocks
+# Paths between clk and clk_reg are ordinary one-cycle paths, so the skew limit holds over the sinks of both.
+dict for {corner times} $both {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $report "clocks corner $corner sinks [llength $times] insertion_ps [format %.1f $high] spread_ps [format %.1f [expr {$high - $low}]]"
 }
 report_clock_skew
 puts $report "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"

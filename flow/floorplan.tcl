@@ -35,19 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [llength [$block getInsts]] instances, cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 
-# Size the outline at 3:2 for the target utilization
-# The die is 3:2 and the core sits inside it by the margin, so the core height solves
-# (aspect * H - 2m)(H - 2m) = area with H the die height.
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+# Lay out the frozen outline
 set m $core_margin
-set a $aspect_ratio
-set quad_b [expr {-2.0 * $m * ($a + 1)}]
-set quad_c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $a * $quad_c)) / (2.0 * $a)}]
-set core_width [expr {round(($a * $die_height - 2 * $m) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]

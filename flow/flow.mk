@@ -17,7 +17,8 @@ LAYOUT_LEFS = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(LAYOUT_LEF_DIR)/asap7
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
                   --floorplan $(LAYOUT_DIR)/floorplan.json $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
-.PHONY: floorplan place floorplan-check floorplan-check-bad picture cts route final gds
+.PHONY: floorplan place floorplan-check floorplan-check-bad picture readme-picture cts route final gds handoff \
+        flow-gate flow-gate-bad ci-flow
 
 # Overflow left by the last global route of a stage's log
 overflow = awk '/GRT-0096/ { found = 1 } found && /^Total/ { total = $$NF; found = 0 } END { print "global_route_overflow", total }'
@@ -26,23 +27,29 @@ overflow = awk '/GRT-0096/ { found = 1 } found && /^Total/ { total = $$NF; found
 # The stage's threads are pinned, and the log's end is shown when it fails.
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)
-	@echo "layout: $(1) of $(LAYOUT_NETLIST), $(LAYOUT_THREADS) threads, log in $(LAYOUT_DIR)/$(1).log"
+	@echo "layout: $(1) of $(LAYOUT_NETLIST), $(THREADS) threads, log in $(LAYOUT_DIR)/$(1).log"
 	@start=$$(date +%s); \
 	$(LAYOUT_ENV) $(PNR_RUN) flow/$(1).tcl >$(LAYOUT_DIR)/$(1).log 2>&1 || \
 	    { tail -n 30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) failed"; exit 1; }; \
 	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
+# Stage stamps
+# Each stage hangs on the content of its scripts and of the stage before it, so a new date alone redoes nothing.
+LAYOUT_STAMP_VARS = PERIOD=$(PERIOD) SDC=$(LAYOUT_SDC) DIR=$(LAYOUT_DIR)
+
 # Floorplan, grid and scan swap
+$(eval $(call content_stamp,layout_floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_STAMP_VARS)))
 $(LAYOUT_DIR)/1_floorplan.odb: THREADS = $(LAYOUT_THREADS)
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS)
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/layout_floorplan.hash
 	$(call run_stage,floorplan)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
 # Placement, scan stitching and repair
+$(eval $(call content_stamp,layout_place,$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC) $(PLACE_SCRIPTS),$(LAYOUT_STAMP_VARS)))
 $(LAYOUT_DIR)/2_place.odb: THREADS = $(LAYOUT_THREADS)
-$(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/1_floorplan.odb $(PLACE_SCRIPTS)
+$(LAYOUT_DIR)/2_place.odb: $(STAMPS)/layout_place.hash
 	$(call run_stage,place)
 	@$(overflow) $(LAYOUT_DIR)/place.log >>$(LAYOUT_DIR)/place_report.txt
 	@cat $(LAYOUT_DIR)/place_report.txt
@@ -66,18 +73,31 @@ floorplan-check-bad: $(LAYOUT_DIR)/2_place.odb
 	@echo "floorplan-check-bad: the check failed as it should"
 
 # Layout picture of a stage, the placement unless PICTURE_STAGE names another
+# PICTURE_WIDTH sets the picture's width in pixels.
 PICTURE_STAGE ?= 2_place
+PICTURE_WIDTH ?= 1600
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(LAYOUT_DIR)/$(PICTURE_STAGE).png \
-	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/picture.tcl >$(LAYOUT_DIR)/picture.log 2>&1 || \
-	    { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
-	@echo "picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).png"
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/picture.tcl \
+	    >$(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@echo "picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).png, $(PICTURE_WIDTH) pixels wide"
+
+# Small picture of the routed layout for the README
+README_PICTURE_WIDTH ?= 480
+README_PICTURE_MAX_KB ?= 300
+readme-picture:
+	@$(MAKE) --no-print-directory picture PICTURE_STAGE=4_route PICTURE_WIDTH=$(README_PICTURE_WIDTH)
+	@mkdir -p doc/images
+	cp $(LAYOUT_DIR)/4_route.png doc/images/layout.png
+	@size=$$(( $$(stat -c %s doc/images/layout.png) / 1024 )); echo "readme-picture: doc/images/layout.png, $$size KB"; \
+	    [ $$size -le $(README_PICTURE_MAX_KB) ] || { echo "readme-picture: over $(README_PICTURE_MAX_KB) KB"; exit 1; }
 
 # Clock tree, macro clocks and hold
 CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/cts.tcl
 
+$(eval $(call content_stamp,layout_cts,$(LAYOUT_DIR)/2_place.odb $(LAYOUT_SDC) $(CTS_SCRIPTS),$(LAYOUT_STAMP_VARS) CTS_ARGS=$(CTS_ARGS)))
 $(LAYOUT_DIR)/3_cts.odb: THREADS = $(LAYOUT_THREADS)
-$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.odb $(CTS_SCRIPTS)
+$(LAYOUT_DIR)/3_cts.odb: $(STAMPS)/layout_cts.hash
 	$(call run_stage,cts)
 	@cat $(LAYOUT_DIR)/cts_report.txt
 
@@ -86,8 +106,9 @@ cts: $(LAYOUT_DIR)/3_cts.odb
 # Routing, fill and extraction
 ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/route.tcl
 
+$(eval $(call content_stamp,layout_route,$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_SDC) $(ROUTE_SCRIPTS),$(LAYOUT_STAMP_VARS)))
 $(LAYOUT_DIR)/4_route.odb: THREADS = $(LAYOUT_THREADS)
-$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/3_cts.odb $(ROUTE_SCRIPTS)
+$(LAYOUT_DIR)/4_route.odb: $(STAMPS)/layout_route.hash
 	$(call run_stage,route)
 	@$(overflow) $(LAYOUT_DIR)/route.log >>$(LAYOUT_DIR)/route_report.txt
 	@cat $(LAYOUT_DIR)/route_report.txt
@@ -103,9 +124,68 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/4_route.odb
 final: $(LAYOUT_DIR)/final.def
 
 # GDS from the final DEF and the cells' layouts
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/gds_merge.py
+$(eval $(call content_stamp,layout_gds,$(LAYOUT_DIR)/final.def scripts/gds_merge.py,DIR=$(LAYOUT_DIR)))
+$(LAYOUT_DIR)/final.gds: $(STAMPS)/layout_gds.hash
 	klayout -zz -r scripts/gds_merge.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
 	    -rd flow_home=$(FLOW_HOME) >$(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@tail -n 2 $(LAYOUT_DIR)/gds.log
 
 gds: $(LAYOUT_DIR)/final.gds
+
+# Hand-off views
+# The views are timed at the base period. Each timing view is written in a session that reads its corner alone,
+# because with several corners loaded every view gets the slow clock to output. The kit's extraction rules have
+# one model, so every corner's SPEF is the same extraction of the routed layout.
+HANDOFF_DIR = $(LAYOUT_DIR)/handoff
+HANDOFF_PERIOD ?= 1000
+HANDOFF_CORNERS ?= ss tt ff
+HANDOFF_ENV = $(LAYOUT_ENV) PERIOD=$(HANDOFF_PERIOD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(LAYOUT_DIR)/4_route.spef
+
+handoff: $(LAYOUT_DIR)/final.gds
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff: views of $(LAYOUT_DIR)/final.odb at $(HANDOFF_PERIOD) ps into $(HANDOFF_DIR)"
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/cre_top.gds
+	@$(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl >$(LAYOUT_DIR)/handoff.log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_DIR)/handoff.log; echo "handoff: views failed"; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: timing view at $$corner"; \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/timing_view.tcl >$(LAYOUT_DIR)/handoff_$$corner.log 2>&1 || \
+	        { tail -n 20 $(LAYOUT_DIR)/handoff_$$corner.log; echo "handoff: $$corner view failed"; exit 1; }; \
+	    cp $(LAYOUT_DIR)/4_route.spef $(HANDOFF_DIR)/cre_top_$$corner.spef; \
+	done
+	@ls -l $(HANDOFF_DIR)
+
+# Gate on the routed layout
+# The gate reads the route stage's own report and the router's DRC file. Slack misses may stand in the pending list.
+FLOW_GATE = $(PYTHON) scripts/flow_gate.py
+PENDING ?= signoff/pending
+
+flow-gate: $(LAYOUT_DIR)/final.def
+	$(FLOW_GATE) --report $(LAYOUT_DIR)/route_report.txt --drc $(LAYOUT_DIR)/route_drc.rpt --pending $(PENDING) \
+	    --synth-count $(SYNTH_DIR)/synth_count.txt
+
+# Show the gate failing on a doctored report
+# The case has two router faults, an unrouted net, an unconnected ground and negative setup and hold slack, with
+# hold listed in the case's own pending list. The target fails if the gate passes or fails for another reason.
+flow-gate-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@if $(FLOW_GATE) --report tests/cases/flow_gate/route_report.txt --drc tests/cases/flow_gate/route_drc.rpt \
+	    --pending tests/cases/flow_gate/pending >$(LAYOUT_DIR)/flow_gate_bad.log; then \
+	    cat $(LAYOUT_DIR)/flow_gate_bad.log; echo "flow-gate-bad: the gate passed a bad layout"; exit 1; fi
+	@grep '^FAIL\|^OPEN' $(LAYOUT_DIR)/flow_gate_bad.log
+	@for line in 'FAIL flow_router_drc' 'FAIL flow_unrouted_nets' 'FAIL flow_supply_VSS' 'FAIL flow_setup_slack' \
+	             'OPEN flow_hold_slack'; do \
+	    grep -q "^$$line" $(LAYOUT_DIR)/flow_gate_bad.log || { echo "flow-gate-bad: no '$$line'"; exit 1; }; \
+	done
+	@echo "flow-gate-bad: the gate failed as it should"
+
+# Flow job of CI
+# Builds the full design through the GDS, holds the placement to the floorplan targets, shows that check failing on
+# a bad placement, and gates the routed layout.
+ci-flow:
+	@$(MAKE) --no-print-directory gds
+	@$(MAKE) --no-print-directory floorplan-check CHECK_STAGE=2_place
+	@$(MAKE) --no-print-directory floorplan-check-bad
+	@$(MAKE) --no-print-directory flow-gate
+	@$(MAKE) --no-print-directory flow-gate-bad

@@ -107,6 +107,25 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Keep the scan enable tree
+# The setup repairs of later stages see scan_en as a constant and take the tree's buffers out again, which left
+# nets of up to 67 loads, so the tree's buffers and nets are marked untouchable here.
+set pending [list [[$block findBTerm scan_en] getNet]]
+set kept 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr kept
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+puts "place: $kept scan enable buffers kept"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -12,6 +12,7 @@ read_sdc $::env(LAYOUT_SDC)
 source flow/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
 
 # Route globally and repair on the routes
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
@@ -23,6 +24,61 @@ check_placement
 global_route -congestion_report_file $out/route_congestion.rpt
 estimate_parasitics -global_routing
 set report [open $out/route_report.txt w]
+
+# Count M6 use over the macro field
+# M6 is the only horizontal signal layer over the field. Each global-route guide on M6 is one net through one gcell,
+# so the guides' width over the field, divided by the field's width, gives the tracks in use. The tracks on offer
+# are the M6 tracks across the field's height less those under the M6 straps.
+set field {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![llength $field]} {
+        set field [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $field x0 y0 x1 y1
+        set field [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+lassign $field field_x0 field_y0 field_x1 field_y1
+set m6 [[ord::get_db_tech] findLayer M6]
+set guide_length 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {[$guide getLayer] ne $m6} continue
+        set box [$guide getBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$middle < $field_y0 || $middle >= $field_y1} continue
+        set overlap [expr {min([$box xMax], $field_x1) - max([$box xMin], $field_x0)}]
+        if {$overlap > 0} { incr guide_length $overlap }
+    }
+}
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] ne $m6} continue
+            if {[$wire xMax] <= $field_x0 || [$wire xMin] >= $field_x1} continue
+            lappend straps [list [$wire yMin] [$wire yMax]]
+        }
+    }
+}
+set tracks 0
+set track_grid [$block findTrackGrid $m6]
+foreach y [$track_grid getGridY] {
+    if {$y < $field_y0 || $y >= $field_y1} continue
+    set covered 0
+    foreach strap $straps {
+        lassign $strap low high
+        if {$y >= $low && $y <= $high} { set covered 1; break }
+    }
+    if {!$covered} { incr tracks }
+}
+set tracks_used [expr {double($guide_length) / ($field_x1 - $field_x0)}]
+puts $report [format "m6_field_tracks_used %.0f of %d %.1f%%" $tracks_used $tracks [expr {100.0 * $tracks_used / $tracks}]]
+
 puts $report "global_setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $report "global_hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
@@ -37,6 +93,49 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
     -output_drc $out/route_drc.rpt
 write_db $out/4_route.odb
 write_def $out/4_route.def
+
+# Check the routed layout
+# The gate in CI reads these lines. A placement or supply check that stops with an error is written as a failure.
+set faults 0
+set handle [open $out/route_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" $line]} { incr faults }
+}
+close $handle
+puts $report "router_drc_violations $faults"
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts $report "unrouted_nets $unrouted"
+with_output_to_variable floating { report_floating_nets -verbose }
+puts $report "floating_nets [regexp -all -line {^\s+\S} $floating]"
+puts $report "placement_faults [expr {[catch {check_placement -verbose} message] ? "failed" : 0}]"
+foreach supply {VDD VSS} {
+    set connected [expr {![catch {check_power_grid -net $supply} result] && $result == 1}]
+    puts $report "power_grid_$supply [expr {$connected ? "connected" : "unconnected"}]"
+}
+
+# Check that the macros stay legal
+# Each macro must be fixed in place, inside the core and clear of every other macro.
+set core [$block getCoreArea]
+set macro_boxes {}
+set macro_faults 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { incr macro_faults }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] ||
+        [$box yMax] > [$core yMax]} { incr macro_faults }
+    foreach other $macro_boxes {
+        lassign $other x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { incr macro_faults }
+    }
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts $report "macro_faults $macro_faults"
 
 # Time the extracted wires
 # The same extraction stands for both corners.

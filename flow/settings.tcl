@@ -12,9 +12,18 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDFL*}
 
 # Outline
+# Fixed at RTL freeze from the synthesized netlist (71,418 cells): cell area A_c = 10,503.9 um2 and 18 macros of
+# 16.72 x 42.00 um, A_m = 12,640.3 um2. The core must hold (A_c + A_m) / 0.62 = 37,329.4 um2. With the die at 3:2
+# and the core 2.16 um inside it on every side, the die height H solves (1.5 H - 4.32)(H - 4.32) = 37,329.4, so
+# H = 161.355 um. The core is then rounded to whole sites of 0.054 um and rows of 0.270 um (4,402 sites by 582 rows),
+# which gives 61.96% utilization. The die adds the margin on each side (4,482 sites by 598 rows, ratio 1.4990).
 set target_utilization 0.62
 set aspect_ratio 1.5
 set core_margin 2.16
+set core_width 237.708
+set core_height 157.140
+set die_width 242.028
+set die_height 161.460
 
 # Macro field
 set macro_master fakeram_256x64
@@ -73,7 +82,9 @@ set setup_target_ps -48
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_macro_buffer BUFx4_ASAP7_75t_L
+# Drive each macro clock pin (25 fF) with a BUFx12, which has about the delay of a leaf buffer with its flops. A BUFx4
+# took about 45 ps longer and left the macros the latest sinks of the tree.
+set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_reg_alignment_ps 10
 set clock_insertion_limit_ps 380
 set clock_skew_limit_ps 60

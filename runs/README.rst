@@ -23,6 +23,10 @@ L6     as L2                     routing     +31.0     0       +5.4        0    
 L7     as L2                     routing     +45.2     0       +5.4        0         0      68.3%  243.864 x 162.540   128 s    4
 L8     75,580 cells, 13,087 fl.  routing     +29.9     0       +7.4        0         0      68.6%  243.540 x 162.270   112 s    8
 L9     as L8                     routing     +27.8     0       +7.8        0         0      68.3%  243.540 x 162.270   121 s    8
+L10    71,418 cells, 13,087 fl.  routing     +15.0     0       +8.8        0         0      68.2%  242.028 x 161.460   112 s    8
+L11    as L10                    routing     +30.9     0       +9.4        0         0      68.3%  242.028 x 161.460   73 s     8
+L12    as L10                    routing     +26.9     0       +1.0        0         0      68.3%  242.028 x 161.460   128 s    8
+E1     as L10, base as L12       ECO 1       +32.3     0       +10.2       not read  0      68.4%  242.028 x 161.460   26 s     4
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
@@ -41,6 +45,13 @@ none. The early sign-off check (constraints and taps) was run once on the placem
 the project: taps, exceptions and constrained endpoints passed, and the constraint check failed only on the
 clock target, which the design settings give as 0.952 ns while the functional mode runs at 1.000 ns.
 
+Run L10 is the committed flow from a clean build, on the outline that is frozen from its netlist. Run L11 built
+the tree and routed again from the placement of L10 with a BUFx12 at each macro's clock pin. Run L12 is the whole
+flow from the floorplan with that buffer and the kept scan enable tree. On L12 the clock tree check gave 36.5 ps
+of skew and 320.2 ps of insertion at SS (23.1 and 186.0 ps at FF), the floorplan, SLVT share and scan shift checks
+passed, the router left no fault, and M6 over the macro field was used on 830 of its 1,873 free tracks (44.3%) in
+global routing.
+
 Records of the runs that decided something:
 
 * ``layout_regions.rst``: unit regions reach the logic between registers (L1 to L2).
@@ -50,6 +61,9 @@ Records of the runs that decided something:
 * ``layout_scan_chains.rst``: the chains and their inversion, for the shift test (L6, L8).
 * ``layout_power_grid.rst``: denser straps for the static drop (L7 to L8).
 * ``layout_port_buffers.rst``: a buffer on every port for the sign-off's electrical check (L8 to L9).
+* ``layout_skew.rst``: a stronger buffer at each macro's clock pin takes the macros off the end of the tree
+  (L10 to L12).
+* ``layout_scan_enable.rst``: the scan enable tree is kept through the later repairs (L10 to L12).
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 
@@ -57,6 +71,6 @@ On run L9 the sign-off's slack, electrical, clock, placement, grid, macro and ro
 alone from a private copy of the project (see ``layout_port_buffers.rst``).
 
 Not run on any of these layouts: a whole sign-off run (and with it DRC, LVS and the checks of the bench), the
-sign-off's static IR drop with the workload's activity, the equivalence check of a placed or routed netlist, a
-shift simulation of the chains, and a count of M6 use over the macro field. ASAP7 has no antenna rules, so no
-antenna repair runs.
+sign-off's static IR drop with the workload's activity, and the equivalence check of a placed or routed netlist.
+The shift simulation of the chains ran on L10 and L12 only, and M6 use over the macro field was counted on L12
+only. ASAP7 has no antenna rules, so no antenna repair runs.

@@ -1,0 +1,36 @@
+# Engine timing view of one corner
+
+source flow/settings.tcl
+set out $::env(LAYOUT_DIR)
+set views $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set PERIOD $::env(PERIOD)
+set ::clock_tree_built 1
+read_db $out/final.odb
+
+# Read this corner's views alone
+# With several corners loaded, every written view would get the slow corner's clock to output.
+set tag [string toupper $corner]
+set lib_dir $platform_dir/lib/NLDM
+foreach vt [list $base_vt $fast_vt] {
+    set vt_name [expr {$vt eq "L" ? "LVT" : "SLVT"}]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt_name $tag]
+    }
+}
+read_liberty $lib_dir/$macro_master.lib
+
+# Read the constraints without the port driving cells
+# The timing model would count the clock port's driving cell into every arc, so the top would read the block's
+# hold about 25 ps better than it is.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(LAYOUT_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+read_spef $::env(HANDOFF_SPEF)
+
+# Write the timing view
+write_timing_model -library_name cre_top_$corner $views/cre_top_$corner.lib
+puts "handoff: written the $tag timing view at $PERIOD ps"
