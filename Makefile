@@ -107,12 +107,14 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# Whole sign-off, then the project's own checks, which run even where sign-off fails
+# Whole sign-off of both revisions, each followed by the project's own checks, which run even where sign-off fails
+# SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff: all
 	@status=0; \
-	signoff run signoff/cre.toml || status=1; \
+	signoff run signoff/cre.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run signoff/cre_eco.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/cre_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/7_eco.def CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	exit $$status
 
