@@ -70,7 +70,7 @@ $(SYNTH_DIR)/equiv_$(EQUIV_NAME).pass: $(STAMPS)/equiv_$(EQUIV_NAME).hash
 equiv: $(SYNTH_DIR)/equiv_$(EQUIV_NAME).pass
 
 # Equivalence of the routed netlist, with scan shift held off and the scan outputs taken off
-ROUTED_NETLIST ?= $(LAYOUT_DIR)/checks/final.v
+ROUTED_NETLIST ?= $(SYNTH_DIR)/checks/final.v
 PHYSICAL_CELLS ?= TAPCELL_ASAP7_75t_L $(foreach vt,L SL,$(foreach cell,FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
                   $(cell)_ASAP7_75t_$(vt)))
 

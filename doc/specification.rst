@@ -409,7 +409,14 @@ Floorplan
 
 The outline is fixed at RTL freeze from the synthesized area at 62%
 utilization of cells and macros over the core, at 3:2 with the long side
-east-west. The layout flow's settings hold the numbers and their derivation.
+east-west. The RTL was frozen at commit ``1530091``. Its synthesis gives
+71,418 cells (13,087 flops) with 10,503.9 um^2 of cell area, and the macros
+take 12,640.3 um^2, so the core needs (10,503.9 + 12,640.3) / 0.62 =
+37,329.4 um^2. With a 2.16 um margin on every side and the die at 3:2, the
+core is 237.708 x 157.140 um (4,402 sites by 582 rows) and the die
+242.028 x 161.460 um. The layout flow's settings hold these numbers. After the
+freeze an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 The 18 macros (16.72 x 42.00 um each) stand as six columns by three rows, flush
 with the south core edge and east of the centre. Columns stand in facing pairs,
