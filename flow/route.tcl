@@ -91,6 +91,92 @@ check_placement
 # Route in detail
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $out/route_drc.rpt
+
+# Time the detailed routes
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/4_route.spef
+read_spef $out/4_route.spef
+puts $report "detailed_setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $report "detailed_hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+# Snapshot every cell and take out the fill
+# Hold buffers need room in the rows, and a filled row would push its neighbours aside.
+set start {}
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+
+# Repair hold on the extracted wires
+# The margin of the global-route repair is used up at the SRAM write-data pins once the real wires are in, and the
+# sign-off, which times each corner in a session of its own, reads about 1 ps less there than this session. A 5 ps
+# margin covers that gap several times over. The repair may not break setup.
+set route_hold_margin_ps 5
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_hold_margin_ps
+
+# Sort out the cells that the repair added or changed
+set added {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        if {![regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} { dict set added $name $inst }
+        continue
+    }
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start $name]} {
+        dict set changed $name $inst
+    }
+}
+set movers [dict merge $added $changed]
+puts "route: the hold repair added [dict size $added] buffers and changed [dict size $changed] cells"
+
+# Legalize the touched cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $movers [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Take the wires off the nets of the touched cells
+set rerouted {}
+dict for {name inst} $movers {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "route: wires taken off [dict size $rerouted] nets"
+
+# Route the changed nets
+# The faults of this route are added to the first route's report, because its own report may cover the changed
+# nets alone. A fault left by both routes is then counted twice, which still fails the gate.
+global_route -end_incremental
+if {[dict size $movers]} {
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $out/route_hold_drc.rpt
+    set handle [open $out/route_hold_drc.rpt]
+    set faults [read $handle]
+    close $handle
+    set handle [open $out/route_drc.rpt a]
+    puts -nonewline $handle $faults
+    close $handle
+}
+puts $report "route_hold_buffers [dict size $added]"
+puts $report "route_hold_cells_changed [dict size $changed]"
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement
 write_db $out/4_route.odb
 write_def $out/4_route.def
 

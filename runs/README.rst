@@ -27,6 +27,8 @@ L10    71,418 cells, 13,087 fl.  routing     +15.0     0       +8.8        0    
 L11    as L10                    routing     +30.9     0       +9.4        0         0      68.3%  242.028 x 161.460   73 s     8
 L12    as L10                    routing     +26.9     0       +1.0        0         0      68.3%  242.028 x 161.460   128 s    8
 E1     as L10, base as L12       ECO 1       +32.3     0       +10.2       not read  0      68.4%  242.028 x 161.460   26 s     4
+L13    as L10, tree as L12       routing     +26.9     0       +10.2       0         0      68.4%  242.028 x 161.460   62 s     8
+L14    as L10, tree as L12       routing     +26.9     0       +9.4        0         0      68.3%  242.028 x 161.460   50 s     8
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
@@ -52,6 +54,12 @@ of skew and 320.2 ps of insertion at SS (23.1 and 186.0 ps at FF), the floorplan
 passed, the router left no fault, and M6 over the macro field was used on 830 of its 1,873 free tracks (44.3%) in
 global routing.
 
+Runs L13 and L14 routed again from the tree of L12 with a hold repair on the extracted wires after the detailed
+route. L13 is the flow as it now stands. Its repair also pads ends that already meet the margin, so it added 315
+buffers and resized 60 cells. L14 limited the repair to the ends that miss the margin (2 buffers) with an option that
+OpenROAD does not have, and is kept for comparison only. On both, the sign-off's slack check passed in every mode and
+at every corner, run alone from a private copy of the project.
+
 Records of the runs that decided something:
 
 * ``layout_regions.rst``: unit regions reach the logic between registers (L1 to L2).
@@ -64,6 +72,8 @@ Records of the runs that decided something:
 * ``layout_skew.rst``: a stronger buffer at each macro's clock pin takes the macros off the end of the tree
   (L10 to L12).
 * ``layout_scan_enable.rst``: the scan enable tree is kept through the later repairs (L10 to L12).
+* ``layout_post_route_hold.rst``: a hold repair after the detailed route closes the last hold miss of the
+  sign-off (L12 to L13).
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 
