@@ -29,6 +29,7 @@ L12    as L10                    routing     +26.9     0       +1.0        0    
 E1     as L10, base as L12       ECO 1       +32.3     0       +10.2       not read  0      68.4%  242.028 x 161.460   26 s     4
 L13    as L10, tree as L12       routing     +26.9     0       +10.2       0         0      68.4%  242.028 x 161.460   62 s     8
 L14    as L10, tree as L12       routing     +26.9     0       +9.4        0         0      68.3%  242.028 x 161.460   50 s     8
+E2     as L10, base as L13       ECO 1       +32.3     0       +10.2       not read  0      68.4%  242.028 x 161.460   18 s     4
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
@@ -84,3 +85,23 @@ Not run on any of these layouts: a whole sign-off run (and with it DRC, LVS and 
 sign-off's static IR drop with the workload's activity, and the equivalence check of a placed or routed netlist.
 The shift simulation of the chains ran on L10 and L12 only, and M6 use over the macro field was counted on L12
 only. ASAP7 has no antenna rules, so no antenna repair runs.
+
+Sign-off runs
+-------------
+
+Whole runs of the sign-off command, each with the project's own checks after
+it. S2 and S3 are ``make signoff`` from a clean checkout of the commit named.
+
+=====  ===========  ===========  ===============================  ==========  =========  ==========
+Run    Commit       Layout       Verdict                          Setup (ps)  Hold (ps)  Own checks
+=====  ===========  ===========  ===============================  ==========  =========  ==========
+S1     working      L9           FAIL: structure, record          +55.2       +5.8       not run
+S2     ``fc3cdaf``  L12          base FAIL: hold at FF            +63.9       -0.1       pass
+S2     ``fc3cdaf``  E1 on L12    ECO PASS at 952 ps               +35.9       +9.9       pass
+S3     ``1f03f21``  L13          base PASS                        +63.1       +9.9       pass
+S3     ``1f03f21``  E2 on L13    ECO PASS at 952 ps               +35.9       +9.9       pass
+=====  ===========  ===========  ===============================  ==========  =========  ==========
+
+S1 is described in ``signoff_first.rst``, the hold miss of S2 in
+``layout_post_route_hold.rst``, and S3 in ``signoff_release.rst``. The record check was N/A in S2 and S3, which
+wrote ``signoff.csv`` with ``--record``.

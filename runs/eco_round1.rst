@@ -146,11 +146,39 @@ timing (155.1 ps against 159.0 ps at FF), so the flow reads them about 7 ps bett
 room at its place, which the frozen placement check would fail. The round now puts such a cell back at its place
 with its base size in SLVT, and legalizes the other new cells again.
 
-Not run
--------
+Round on the released base
+--------------------------
 
-The whole sign-off of the ECO configuration was not run, nor its clock, electrical, layout, DRC, LVS and drop
-checks. Its structure and constraint checks were run on the round of the earlier base only. The scan shift check
-and the clock-tree check of ``flow/checks.mk`` were not run on the ECO layout, and the workload bench was not run
-at 952 ps. The bases are private builds of the flow, not the databases of the runs whose
-figures they repeat, and the flow changed again after the base of the round was built.
+Run E2 is the round as ``make signoff`` ran it in sign-off run S3, on the base of run L13, whose route stage now
+repairs hold after the detailed route. With hold already at +10.2 ps on that base, the round worked on setup alone.
+Lines of its report::
+
+    buffers_added 52
+    cells_resized 8
+    cells_vt_swapped 1
+    cells_touched 61
+    touched_share_pct 0.07
+    clock_cells_changed 0
+    route_faults 0
+    fast_vt_share_pct_after 6.51
+
+=====================================  ========  ========
+Figure                                 Base L13  Round E2
+=====================================  ========  ========
+flow setup WNS at SS, 952 ps (ps)      +26.9     +32.3
+flow hold WNS at FF (ps)               +10.2     +10.2
+sign-off setup slack, 952 ps (ps)                +35.9
+sign-off hold slack (ps)                         +9.9
+cells touched                                    61 (0.07%)
+SLVT share of logic cells              6.51%     6.51%
+=====================================  ========  ========
+
+The whole sign-off of the ECO configuration then read::
+
+    PASS  frozen       5 of 5 items passed
+    figures: cells_added=52 cells_removed=0 cells_resized=9 cells_moved=0 nets_rerouted=116
+    SIGNOFF PASS cre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The equivalence of the ECO netlist with the RTL (``make eco-equiv``) passed in the same run, and the project's own
+checks ran on the ECO layout after it. The figures of the earlier sections come from private bases and stand as the
+record of how the script took its form.

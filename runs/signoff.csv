@@ -1,0 +1,31 @@
+name,figure,value
+cre,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre,bench_pixels_per_lane_cycle,1
+cre,bench_tile_latency_cycles,246
+cre,cell_area_um2,12720.8
+cre,core_area_um2,37353.4
+cre,die_area_um2,39077.8
+cre,excepted_endpoints,0
+cre,exceptions,2
+cre,hold_slack_ns,0.00992
+cre,period_ns,1
+cre,power_mw,132.662
+cre,setup_slack_ns,0.063125
+cre,synth_cells,71418
+cre,timed_endpoints,54688
+cre,wire_length_um,875768
+cre_eco,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_eco,bench_pixels_per_lane_cycle,1
+cre_eco,bench_tile_latency_cycles,246
+cre_eco,cell_area_um2,12724.9
+cre_eco,core_area_um2,37353.4
+cre_eco,die_area_um2,39077.8
+cre_eco,excepted_endpoints,0
+cre_eco,exceptions,2
+cre_eco,hold_slack_ns,0.00992
+cre_eco,period_ns,0.952
+cre_eco,power_mw,136.961
+cre_eco,setup_slack_ns,0.035903
+cre_eco,synth_cells,71418
+cre_eco,timed_endpoints,54688
+cre_eco,wire_length_um,875817
