@@ -89,3 +89,9 @@ min = 1.0
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 512
+
+# Outline frozen at RTL freeze: 62% utilization, 3:2, die 242.028 x 161.460 um
+[[goal]]
+figure = "die_area_um2"
+min = 39070
+max = 39085
