@@ -21,7 +21,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
-all: synth equiv route picture gds equiv-route handoff eco eco-equiv
+all: synth equiv route gds equiv-route handoff eco eco-equiv doc-pictures
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -82,6 +82,7 @@ equiv-route: $(ROUTED_NETLIST)
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/pictures.mk
 
 # Tests
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))

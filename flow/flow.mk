@@ -17,7 +17,7 @@ LAYOUT_LEFS = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(LAYOUT_LEF_DIR)/asap7
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
                   --floorplan $(LAYOUT_DIR)/floorplan.json $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
-.PHONY: floorplan place floorplan-check floorplan-check-bad picture readme-picture cts route final gds handoff \
+.PHONY: floorplan place floorplan-check floorplan-check-bad picture cts route final gds handoff \
         flow-gate flow-gate-bad ci-flow
 
 # Overflow left by the last global route of a stage's log
@@ -81,16 +81,6 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 	    PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/picture.tcl \
 	    >$(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@echo "picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).png, $(PICTURE_WIDTH) pixels wide"
-
-# Small picture of the routed layout for the README
-README_PICTURE_WIDTH ?= 480
-README_PICTURE_MAX_KB ?= 300
-readme-picture:
-	@$(MAKE) --no-print-directory picture PICTURE_STAGE=4_route PICTURE_WIDTH=$(README_PICTURE_WIDTH)
-	@mkdir -p doc/images
-	cp $(LAYOUT_DIR)/4_route.png doc/images/layout.png
-	@size=$$(( $$(stat -c %s doc/images/layout.png) / 1024 )); echo "readme-picture: doc/images/layout.png, $$size KB"; \
-	    [ $$size -le $(README_PICTURE_MAX_KB) ] || { echo "readme-picture: over $(README_PICTURE_MAX_KB) KB"; exit 1; }
 
 # Clock tree, macro clocks and hold
 CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/cts.tcl

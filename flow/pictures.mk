@@ -1,0 +1,30 @@
+# Layout pictures for the documents
+
+.PHONY: readme-picture routed-pictures doc-pictures
+
+PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))
+
+# Floorplan picture of the base revision for the README
+# Cells are coloured by unit region and routing is left out, so the macro field, its channels and the regions show.
+README_PICTURE_WIDTH ?= 480
+README_PICTURE_MAX_KB ?= 300
+readme-picture: $(LAYOUT_DIR)/final.def
+	@mkdir -p doc/images
+	$(PYTHON) scripts/region_picture.py --def $(LAYOUT_DIR)/final.def --floorplan $(LAYOUT_DIR)/floorplan.json \
+	    $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --width $(README_PICTURE_WIDTH) --png doc/images/layout.png
+	@size=$$(( $$(stat -c %s doc/images/layout.png) / 1024 )); echo "readme-picture: doc/images/layout.png, $$size KB"; \
+	    [ $$size -le $(README_PICTURE_MAX_KB) ] || { echo "readme-picture: over $(README_PICTURE_MAX_KB) KB"; exit 1; }
+
+# Routed picture of each revision
+ROUTED_PICTURE_WIDTH ?= 640
+draw_routed = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/picture.tcl >$(LAYOUT_DIR)/picture.log 2>&1 || \
+    { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+routed-pictures: $(LAYOUT_DIR)/final.def $(ECO_DIR)/7_eco.odb
+	@mkdir -p doc/images
+	$(call draw_routed,$(LAYOUT_DIR)/final.def,doc/images/layout_base_routed.png)
+	$(call draw_routed,$(ECO_DIR)/7_eco.def,doc/images/layout_eco_routed.png)
+	@ls -l doc/images
+
+doc-pictures: readme-picture routed-pictures
