@@ -85,15 +85,23 @@ include eco/eco.mk
 include flow/pictures.mk
 
 # Tests
+# Each suite builds in its own folder under TEST_BUILD and runs on TEST_THREADS threads.
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 MODEL_TESTS := $(sort $(wildcard model/test_*.py))
+TEST_BUILD ?= $(BUILD)/tests
+TEST_THREADS ?= 4
+TEST_ENV = THREADS=$(TEST_THREADS) BENCH_BUILD=$(abspath $(TEST_BUILD))/bench XRESET_BUILD=$(abspath $(TEST_BUILD))/xreset
 
 test:
-	@failed=0; passed=0; \
+	@failed=0; passed=0; begin=$$(date +%s); \
 	for script in $(UNIT_TESTS) tests/bench/run.sh tests/xreset/run.sh "tests/xreset/run.sh --bad"; do \
 	    echo "== $$script"; \
 	    if [ ! -f $${script%% *} ]; then echo "missing: $$script"; failed=$$((failed + 1)); continue; fi; \
-	    if bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    suite=$(abspath $(TEST_BUILD))/$$(basename $$(dirname $${script%% *})); \
+	    start=$$(date +%s); \
+	    if env $(TEST_ENV) BUILD_DIR=$$suite FRONT_BUILD=$$suite bash $$script; then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    echo "$$script took $$(($$(date +%s) - start)) s"; \
 	done; \
 	for script in $(MODEL_TESTS); do \
 	    echo "== $$script"; \
@@ -101,6 +109,7 @@ test:
 	done; \
 	if [ -z "$(UNIT_TESTS)" ]; then echo "missing: tests/unit/*/run.sh"; failed=$$((failed + 1)); fi; \
 	if [ -z "$(MODEL_TESTS)" ]; then echo "missing: model/test_*.py"; failed=$$((failed + 1)); fi; \
+	echo "tests took $$(($$(date +%s) - begin)) s"; \
 	echo "tests: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -5,7 +5,9 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD_DIR:-$ROOT/build/unit/back}
 THREADS=${THREADS:-4}
+SEED=${SEED:-1}
 mkdir -p "$BUILD"
+BUILD=$(cd "$BUILD" && pwd)
 cd "$ROOT"
 
 passed=0
@@ -35,16 +37,32 @@ build() {
   return $status
 }
 
-# Run one harness and pass it only on its own PASS line
-run_synth() {
-  local name=$1
-  local binary=$2
-  shift 2
-  echo "running $name"
-  "$binary" "$@" >"$BUILD/$name.log" 2>&1
-  grep -E '^(FAIL|RATE|first residual)' "$BUILD/$name.log" | head -12
-  grep -q '^PASS tb_synth' "$BUILD/$name.log"
-  record $? "$name"
+# Run one harness in the four-state simulator, every register unknown at time zero, with the log in LOG.
+# Arguments: LOG TOP LANES-OR-DEPTH-PARAMETER FILES... -- PLUSARGS...
+FOUR_STATE=$BUILD/four_state
+mkdir -p "$FOUR_STATE"
+simulate_four_state() {
+  local log=$1 top=$2 parameter=$3
+  shift 3
+  local list="${log%.log}.f"
+  : >"$list"
+  while [ $# -gt 0 ] && [ "$1" != -- ]; do
+    echo "$ROOT/$1" >>"$list"
+    shift
+  done
+  [ $# -gt 0 ] && shift
+  local parameters=()
+  if [ -n "$parameter" ]; then
+    parameters=(--param "$parameter")
+  fi
+  (cd "$FOUR_STATE" && bash "$ROOT/tools/sim.sh" "$list" "$top" "$SEED" "${parameters[@]}" "$@") >"$log" 2>&1
+}
+
+# Check one read-side log on its own PASS line
+check_synth() {
+  local log=$1 status=$2
+  grep -E '^(FAIL|RATE|first residual)' "$log" | head -12
+  [ "$status" -eq 0 ] && grep -q '^PASS tb_synth' "$log"
 }
 
 GATE="rtl/cre_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv"
@@ -57,34 +75,46 @@ python3 tests/unit/back/gen_synth_vectors.py --lanes 2 --tiles 12 --seed 11 --ou
 python3 tests/unit/back/gen_synth_vectors.py --lanes 1 --tiles 6 --seed 12 --out "$BUILD/vectors_1" || vectors_ok=1
 record $vectors_ok "vectors from the model"
 
-# Read side at two lanes and at one
-if build synth_2 --top-module tb_synth -GLANES=2 tests/unit/back/tb_synth.sv $SYNTH; then
-  run_synth "synth 2 lanes, full rate" "$BUILD/obj_synth_2/Vsynth_2" +dir="$BUILD/vectors_2" +tiles=12
-  for seed in 1 2 3; do
-    run_synth "synth 2 lanes, back-pressure and slot gaps, seed $seed" "$BUILD/obj_synth_2/Vsynth_2" \
-      +dir="$BUILD/vectors_2" +tiles=12 +stall=1 +gaps=1 +seed=$seed
-  done
-  run_synth "synth 2 lanes, back-pressure only" "$BUILD/obj_synth_2/Vsynth_2" +dir="$BUILD/vectors_2" +tiles=12 +stall=1 +seed=7
-  for cycle in 900 2600 4321; do
-    run_synth "synth 2 lanes, reset at cycle $cycle under back-pressure" "$BUILD/obj_synth_2/Vsynth_2" \
-      +dir="$BUILD/vectors_2" +tiles=12 +stall=1 +seed=$cycle +reset_cycle=$cycle
-  done
-else
-  record 1 "build synth 2 lanes"
-fi
+# Read-side runs at two lanes and at one, each a name and its plusargs
+synth_runs_2=(
+  "full rate|+tiles=12"
+  "back-pressure and slot gaps, seed 1|+tiles=12 +stall=1 +gaps=1 +seed=1"
+  "back-pressure and slot gaps, seed 2|+tiles=12 +stall=1 +gaps=1 +seed=2"
+  "back-pressure and slot gaps, seed 3|+tiles=12 +stall=1 +gaps=1 +seed=3"
+  "back-pressure only|+tiles=12 +stall=1 +seed=7"
+  "reset at cycle 900 under back-pressure|+tiles=12 +stall=1 +seed=900 +reset_cycle=900"
+  "reset at cycle 2600 under back-pressure|+tiles=12 +stall=1 +seed=2600 +reset_cycle=2600"
+  "reset at cycle 4321 under back-pressure|+tiles=12 +stall=1 +seed=4321 +reset_cycle=4321"
+)
+synth_runs_1=(
+  "full rate|+tiles=6"
+  "back-pressure and slot gaps|+tiles=6 +stall=1 +gaps=1 +seed=5"
+  "reset at cycle 1500|+tiles=6 +reset_cycle=1500"
+)
+lane_names=([1]="1 lane" [2]="2 lanes")
 
-if build synth_1 --top-module tb_synth -GLANES=1 tests/unit/back/tb_synth.sv $SYNTH; then
-  run_synth "synth 1 lane, full rate" "$BUILD/obj_synth_1/Vsynth_1" +dir="$BUILD/vectors_1" +tiles=6
-  run_synth "synth 1 lane, back-pressure and slot gaps" "$BUILD/obj_synth_1/Vsynth_1" \
-    +dir="$BUILD/vectors_1" +tiles=6 +stall=1 +gaps=1 +seed=5
-  run_synth "synth 1 lane, reset at cycle 1500" "$BUILD/obj_synth_1/Vsynth_1" \
-    +dir="$BUILD/vectors_1" +tiles=6 +reset_cycle=1500
-else
-  record 1 "build synth 1 lane"
-fi
+# Read side in Verilator
+for lanes in 2 1; do
+  declare -n runs="synth_runs_$lanes"
+  if build "synth_$lanes" --top-module tb_synth -GLANES=$lanes tests/unit/back/tb_synth.sv $SYNTH; then
+    for entry in "${runs[@]}"; do
+      name="synth ${lane_names[$lanes]}, ${entry%%|*}"
+      echo "running $name"
+      log="$BUILD/${name//[ ,]/_}.log"
+      # shellcheck disable=SC2086
+      "$BUILD/obj_synth_$lanes/Vsynth_$lanes" +dir="$BUILD/vectors_$lanes" ${entry#*|} >"$log" 2>&1
+      check_synth "$log" $?
+      record $? "$name"
+    done
+  else
+    record 1 "build synth ${lane_names[$lanes]}"
+  fi
+  unset -n runs
+done
 
 # Stream FIFO alone, at the record and residual depths and two odd ones
-for depth in 8 32 1 5; do
+fifo_depths="8 32 1 5"
+for depth in $fifo_depths; do
   if build fifo_$depth --top-module tb_fifo -GDEPTH=$depth tests/unit/back/tb_fifo.sv rtl/cre_stream_fifo.sv; then
     echo "running fifo depth $depth"
     "$BUILD/obj_fifo_$depth/Vfifo_$depth" +seed=$depth >"$BUILD/fifo_$depth.log" 2>&1
@@ -96,21 +126,87 @@ for depth in 8 32 1 5; do
   fi
 done
 
-# Register port and status
-if build regs --top-module tb_regs tests/unit/back/tb_regs.sv rtl/cre_regs.sv rtl/cre_status.sv; then
-  echo "running regs"
-  "$BUILD/obj_regs/Vregs" >"$BUILD/regs.log" 2>&1
-  grep -E '^(PASS|FAIL|  )' "$BUILD/regs.log"
-  regs_passed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1/p' "$BUILD/regs.log")
-  regs_failed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\2/p' "$BUILD/regs.log")
+# Count the register tests from the harness's own summary line
+count_regs() {
+  local log=$1 prefix=$2
+  grep -E '^(PASS|FAIL|  )' "$log" | sed "s/^\(PASS\|FAIL\) /\1 $prefix/"
+  local regs_passed regs_failed
+  regs_passed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1/p' "$log")
+  regs_failed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\2/p' "$log")
   if [ -z "$regs_passed" ]; then
-    record 1 "regs finished"
+    record 1 "${prefix}regs finished"
   else
     passed=$((passed + regs_passed))
     failed=$((failed + regs_failed))
   fi
+}
+
+# Register port and status
+if build regs --top-module tb_regs tests/unit/back/tb_regs.sv rtl/cre_regs.sv rtl/cre_status.sv; then
+  echo "running regs"
+  "$BUILD/obj_regs/Vregs" >"$BUILD/regs.log" 2>&1
+  count_regs "$BUILD/regs.log" ""
 else
   record 1 "build regs"
+fi
+
+# Read side in the four-state simulator
+for lanes in 2 1; do
+  declare -n runs="synth_runs_$lanes"
+  for entry in "${runs[@]}"; do
+    name="synth ${lane_names[$lanes]}, ${entry%%|*}"
+    echo "four-state $name"
+    log="$FOUR_STATE/${name//[ ,]/_}.log"
+    # shellcheck disable=SC2086
+    simulate_four_state "$log" tb_synth "LANES=$lanes" tests/unit/back/tb_synth.sv $SYNTH -- \
+      +dir="$BUILD/vectors_$lanes" ${entry#*|}
+    check_synth "$log" $?
+    record $? "four-state $name"
+  done
+  unset -n runs
+done
+
+# Stream FIFO in the four-state simulator
+for depth in $fifo_depths; do
+  echo "four-state fifo depth $depth"
+  log="$FOUR_STATE/fifo_$depth.log"
+  simulate_four_state "$log" tb_fifo "DEPTH=$depth" tests/unit/back/tb_fifo.sv rtl/cre_stream_fifo.sv -- +seed=$depth
+  status=$?
+  grep -E '^(FAIL|[0-9]+ beats)' "$log"
+  [ $status -eq 0 ] && grep -q '^PASS tb_fifo' "$log"
+  record $? "four-state fifo depth $depth, random fill and drain"
+done
+
+# Register port and status in the four-state simulator
+echo "four-state regs"
+log="$FOUR_STATE/regs.log"
+simulate_four_state "$log" tb_regs "" tests/unit/back/tb_regs.sv rtl/cre_regs.sv rtl/cre_status.sv
+if [ $? -ne 0 ]; then
+  tail -5 "$log"
+  record 1 "four-state regs exit status"
+fi
+count_regs "$log" "four-state "
+
+# Check that a four-state run fails on a wrong expected residual, the last digit of beat 100 at two lanes
+echo "four-state synth 2 lanes, full rate, against vectors with one residual changed"
+bad="$FOUR_STATE/bad_vectors"
+rm -rf "$bad"
+cp -r "$BUILD/vectors_2" "$bad"
+awk 'NR == 101 { $0 = substr($0, 1, length($0) - 1) (substr($0, length($0)) == "0" ? "1" : "0") } { print }' \
+  "$BUILD/vectors_2/residuals.hex" >"$bad/residuals.hex"
+log="$FOUR_STATE/synth_bad.log"
+if cmp -s "$BUILD/vectors_2/residuals.hex" "$bad/residuals.hex"; then
+  echo "the changed vectors equal the model's" >"$log"
+  record 1 "four-state wrong residual is caught"
+else
+  # shellcheck disable=SC2086
+  simulate_four_state "$log" tb_synth "LANES=2" tests/unit/back/tb_synth.sv $SYNTH -- +dir="$bad" +tiles=12
+  if check_synth "$log" $? | head -3; [ "${PIPESTATUS[0]}" -eq 0 ]; then
+    record 1 "four-state wrong residual is caught"
+  else
+    grep -q '^FAIL tb_synth' "$log"
+    record $? "four-state wrong residual is caught"
+  fi
 fi
 
 echo "$passed passed, $failed failed"

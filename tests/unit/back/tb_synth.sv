@@ -231,6 +231,8 @@ module tb_synth #(
   logic [32:0] held_res;
   logic        held_rec_valid = 1'b0;
   logic [64:0] held_rec;
+  logic        early_seen = 1'b0;
+  logic        core_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,9 +275,6 @@ module tb_synth #(
 
   // Check that the streams close the cycle after rst_early_n falls and
   // that the read side is quiet through the core reset
-  logic early_seen = 1'b0;
-  logic core_seen = 1'b0;
-
   always_ff @(posedge clk) begin
     early_seen <= !rst_early_n;
     core_seen  <= !rst_n;

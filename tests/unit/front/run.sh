@@ -12,6 +12,7 @@ here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 build="${FRONT_BUILD:-/var/cache/cre/front}"
 mkdir -p "$build"
+build="$(cd "$build" && pwd)"
 
 rtl="$root/rtl"
 models="$root/tb/models"
@@ -29,7 +30,7 @@ record() {
 }
 
 # fail every check whose tool is missing
-for tool in verilator iverilog vvp; do
+for tool in verilator; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL $tool not found"
     failed=$((failed + 1))
@@ -96,20 +97,61 @@ for lanes in 1 2; do
     "$here/tb_front.sv"
 done
 
-# reset from an unknown state in four-state simulation
-for lanes in 1 2; do
-  name="reset_x_L$lanes"
-  log="$build/$name.log"
-  echo "build and run $name"
-  if iverilog -g2012 -P "tb_reset_x.LANES=$lanes" -o "$build/$name.vvp" -s tb_reset_x \
-       "${ingest_files[@]}" "${gram_files[@]}" "${buffer_files[@]}" "$here/tb_reset_x.sv" > "$log" 2>&1 \
-     && vvp -n "$build/$name.vvp" >> "$log" 2>&1; then
-    grep -q "^PASS tb_reset_x" "$log"
-    record $? "$name" "$log"
-  else
-    record 1 "$name" "$log"
+# run one testbench in the four-state simulator, every register unknown at time zero
+simulate_four_state() {
+  local name="$1" top="$2" lanes="$3"
+  shift 3
+  local dir="$build/four_state"
+  local log="$dir/$name.log"
+  mkdir -p "$dir"
+  printf '%s\n' "$@" > "$dir/$name.f"
+  local parameters=()
+  if [ -n "$lanes" ]; then
+    parameters=(--param "LANES=$lanes")
   fi
+  echo "four-state $name"
+  (cd "$dir" && bash "$root/tools/sim.sh" "$name.f" "$top" 1 "${parameters[@]}") > "$log" 2>&1
+  local status=$?
+  grep -E "^  |ERROR" "$log" | head -"${shown:-40}"
+  [ "$status" -eq 0 ] && grep -q "^PASS $top" "$log" && ! grep -q "ERROR" "$log"
+}
+
+for lanes in 1 2; do
+  simulate_four_state "ingest_L$lanes" tb_ingest "$lanes" "${ingest_files[@]}" "$here/tb_ingest.sv"
+  record $? "four-state ingest_L$lanes" "$build/four_state/ingest_L$lanes.log"
+  simulate_four_state "gram_L$lanes" tb_gram "$lanes" "${gram_files[@]}" "$here/tb_gram.sv"
+  record $? "four-state gram_L$lanes" "$build/four_state/gram_L$lanes.log"
 done
+simulate_four_state tile_buffer tb_tile_buffer "" "${buffer_files[@]}" "$here/tb_tile_buffer.sv"
+record $? "four-state tile_buffer" "$build/four_state/tile_buffer.log"
+for lanes in 1 2; do
+  simulate_four_state "front_L$lanes" tb_front "$lanes" "${ingest_files[@]}" "${gram_files[@]}" "${buffer_files[@]}" \
+    "$here/tb_front.sv"
+  record $? "four-state front_L$lanes" "$build/four_state/front_L$lanes.log"
+  simulate_four_state "reset_x_L$lanes" tb_reset_x "$lanes" "${ingest_files[@]}" "${gram_files[@]}" \
+    "${buffer_files[@]}" "$here/tb_reset_x.sv"
+  record $? "four-state reset_x_L$lanes" "$build/four_state/reset_x_L$lanes.log"
+done
+
+# check that a four-state run fails on a copy of the Gram lane with its delayed pixels inverted
+bad="$build/four_state/bad"
+rm -rf "$bad"
+mkdir -p "$bad"
+sed 's/pixels_delayed <= pixels;/pixels_delayed <= ~pixels;/' "$rtl/cre_gram_lane.sv" > "$bad/cre_gram_lane.sv"
+bad_log="$build/four_state/gram_bad.log"
+if cmp -s "$rtl/cre_gram_lane.sv" "$bad/cre_gram_lane.sv"; then
+  echo "the broken copy of cre_gram_lane.sv equals the original" > "$bad_log"
+  record 1 "four-state broken Gram lane is caught" "$bad_log"
+else
+  echo "four-state gram_L2 on $bad/cre_gram_lane.sv, which must fail"
+  if shown=4 simulate_four_state gram_bad tb_gram 2 "$rtl/cre_gram.sv" "$bad/cre_gram_lane.sv" "$rtl/cre_clock_gate.sv" \
+       "$models/ICGx1_ASAP7_75t_L.sv" "$here/tb_gram.sv"; then
+    record 1 "four-state broken Gram lane is caught" "$bad_log"
+  else
+    grep -q "^FAIL tb_gram LANES=2" "$bad_log"
+    record $? "four-state broken Gram lane is caught" "$bad_log"
+  fi
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

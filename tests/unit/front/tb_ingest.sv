@@ -160,7 +160,9 @@ module tb_ingest;
 
   always @(negedge clk) begin
     // beat consumed at the last rising edge
-    if (will_accept) begin
+    // A beat accepted on the edge before the mid-tile reset can meet a queue that the reset step has already
+    // emptied at this falling edge, depending on the simulator's order of processes, so an empty queue is skipped.
+    if (will_accept && send_queue.size() > 0) begin
       beat_t beat;
       beat = send_queue.pop_front();
       if (beat.sot) begin

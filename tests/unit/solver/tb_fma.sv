@@ -2,18 +2,20 @@
 
 module tb_fma;
 
+  localparam int TAG_BITS = 5;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        in_valid = 1'b0;
-  logic [5:0]  in_tag = 6'd0;
+  logic [TAG_BITS-1:0] in_tag = '0;
   logic [31:0] in_a = 32'd0;
   logic [31:0] in_b = 32'd0;
   logic [31:0] in_c = 32'd0;
   logic        out_valid;
-  logic [5:0]  out_tag;
+  logic [TAG_BITS-1:0] out_tag;
   logic [31:0] out_result;
 
-  cre_fp_fma dut (.*);
+  cre_fp_fma #(.TAG_BITS(TAG_BITS)) dut (.*);
 
   always #5 clk = !clk;
 
