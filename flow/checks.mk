@@ -8,16 +8,17 @@ CHECK_THREADS ?= 4
 SLVT_LIMIT_PCT ?= 35
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-CHECK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SCAN_LIBS = $(foreach vt,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-              $(CHECK_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-              $(CHECK_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-              $(CHECK_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-              $(CHECK_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-SCAN_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+SCAN_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS = $(addprefix $(SCAN_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+               SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+SCAN_MODELS = tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+SCAN_CASES = tests/cases/scan_shift
+SCAN_BAD_CASES = scan_enable_off.sed scan_input_tied.sed scan_input_cut.sed swap_first.swap swap_last.swap \
+                 clock_unknown.sed clock_stopped.sed
 
-SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) $(foreach lib,$(SCAN_LIBS),--lib $(lib)) \
-             $(foreach model,$(SCAN_MODELS),--model $(model)) --threads $(CHECK_THREADS)
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator 'bash $(CURDIR)/tools/sim.sh' --chains $(SCAN_CHAINS) \
+             $(foreach file,$(SCAN_CELLS),--cells $(file)) $(foreach model,$(SCAN_MODELS),--model $(model)) \
+             --threads $(CHECK_THREADS)
 CLOCK_TREE = CLOCK_DEF=$(CHECK_DEF) CLOCK_THREADS=$(CHECK_THREADS) PERIOD=$(PERIOD) FLOW_HOME=$(FLOW_HOME) \
              openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_tree.tcl
 VT_SHARE = $(PYTHON) scripts/vt_share.py --macro fakeram_256x64 --limit $(SLVT_LIMIT_PCT)
@@ -76,16 +77,33 @@ vt-share-bad: $(CHECK_DEF)
 	@rm -f $(CHECKS_DIR)/bad/all_slvt.def
 	@echo "vt-share-bad: the check failed as it should"
 
+# Each scan case is a sed script or a chain swap, and names the verdict it must end with.
 scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(CHECKS_DIR)/bad
-	@sed -f tests/cases/scan_shift/scan_enable_off.sed $(SCAN_NETLIST) >$(CHECKS_DIR)/bad/scan_enable_off.v
-	@if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/scan_enable_off.v --build $(CHECKS_DIR)/bad/scan \
-	    >$(CHECKS_DIR)/bad/scan_shift.log; then \
-	    cat $(CHECKS_DIR)/bad/scan_shift.log; echo "scan-shift-bad: the check passed a flop held out of shift"; exit 1; fi
-	@grep 'wrong\|^FAIL' $(CHECKS_DIR)/bad/scan_shift.log | grep -v ' 0 wrong'
-	@grep -q '^FAIL scan shift: chains .* shifted wrong bits' $(CHECKS_DIR)/bad/scan_shift.log || \
-	    { echo "scan-shift-bad: the check failed for another reason"; exit 1; }
-	@echo "scan-shift-bad: the check failed as it should"
+	@failed=""; \
+	for file in $(SCAN_BAD_CASES); do \
+	    name=$${file%.*}; \
+	    bad=$(CHECKS_DIR)/bad/$$name; \
+	    expected=$$(sed -n 's/^# Verdict: //p' $(SCAN_CASES)/$$file); \
+	    echo "scan-shift-bad: $$name"; \
+	    case $$file in \
+	        *.sed) sed -f $(SCAN_CASES)/$$file $(SCAN_NETLIST) >$$bad.v ;; \
+	        *.swap) $(PYTHON) $(SCAN_CASES)/swap_flops.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	                    --case $(SCAN_CASES)/$$file --out $$bad.v ;; \
+	    esac || { echo "scan-shift-bad: no netlist for $$name"; failed="$$failed $$name"; continue; }; \
+	    if [ -z "$$expected" ] || cmp -s $$bad.v $(SCAN_NETLIST); then \
+	        echo "scan-shift-bad: $$name has no verdict or leaves the netlist as it is"; failed="$$failed $$name"; \
+	    elif $(SCAN_SHIFT) --netlist $$bad.v --build $$bad --report $$bad.txt >$$bad.log; then \
+	        echo "scan-shift-bad: the check passed $$name"; failed="$$failed $$name"; \
+	    elif tail -n 1 $$bad.log | grep -qE "$$expected"; then \
+	        echo "  $$(tail -n 1 $$bad.log)"; \
+	    else \
+	        tail -n 1 $$bad.log; echo "scan-shift-bad: $$name failed for another reason"; failed="$$failed $$name"; \
+	    fi; \
+	    rm -f $$bad.v; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-shift-bad: FAIL:$$failed"; exit 1; fi; \
+	echo "scan-shift-bad: every case failed as it should"
 
 clock-tree-bad: $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)/bad/clock

@@ -2,13 +2,13 @@
 """Scan shift simulation of the final netlist"""
 
 import argparse
-import gzip
 import os
 import random
 import re
-import shutil
+import shlex
 import subprocess
 import sys
+import threading
 import time
 from collections import defaultdict
 
@@ -19,6 +19,8 @@ PHYSICAL_CELL = re.compile(r'^(FILLER|DECAP|TAPCELL)')
 CONNECTION = re.compile(r'\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)')
 INSTANCE = re.compile(r'^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$', re.S)
 ASSIGN = re.compile(r'^assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]\']+)$')
+MODULE = re.compile(r'^\s*(?:module|primitive)\s+(\w+)', re.M)
+LIBRARY_FLAVOUR = re.compile(r'^(\w+_ASAP7_75t_)(L|SL)$')
 SHIFT_PERIOD_NS = 10
 
 
@@ -110,69 +112,114 @@ def endpoints(net, loads, instances, port_of_net):
     return found
 
 
-# Trace every chain from scan_in to scan_out
-def trace_chains(instances, aliases, chains):
+def net_loads(instances):
     loads = defaultdict(list)
     for inst, (master, pins) in instances.items():
         for pin, net in pins.items():
             loads[net].append((inst, pin))
-    port_of_net = {}
-    for chain in chains:
-        port_of_net[f'scan_out[{chain}]'] = chain
+    return loads
+
+
+# Trace one chain from scan_in to scan_out
+# A chain that breaks, branches or loops keeps the flops found so far and the reason.
+def trace_chain(chain, loads, instances, port_of_net):
+    flops = []
+    members = set()
+    inversions = 0
+    buffers = 0
+    net = f'scan_in[{chain}]'
+    while True:
+        found = endpoints(net, loads, instances, port_of_net)
+        where = flops[-1] if flops else f'scan_in[{chain}]'
+        if not found:
+            return flops, inversions % 2, buffers, f'chain {chain} breaks after {where}'
+        if len(found) > 1:
+            return flops, inversions % 2, buffers, f'chain {chain} branches after {where} into {len(found)} scan inputs or ports'
+        kind, target, inverted, passed = found[0]
+        inversions += inverted
+        buffers += passed
+        if kind == 'port':
+            if target != chain:
+                return flops, inversions % 2, buffers, f'chain {chain} ends on scan_out[{target}]'
+            return flops, inversions % 2, buffers, None
+        if target in members:
+            return flops, inversions % 2, buffers, f'chain {chain} loops at {target}'
+        flops.append(target)
+        members.add(target)
+        inversions += 1
+        net = instances[target][1].get('QN')
+        if not net:
+            return flops, inversions % 2, buffers, f'scan flop {target} has no QN connection'
+
+
+def trace_chains(instances, aliases, chains):
+    loads = net_loads(instances)
+    port_of_net = {f'scan_out[{chain}]': chain for chain in chains}
     for target, source in aliases:
         match = re.match(r'scan_out\[(\d+)\]$', target)
         if match:
             port_of_net[source] = int(match.group(1))
-
     traced = {}
     for chain in chains:
-        flops = []
-        inversions = 0
-        buffers = 0
-        net = f'scan_in[{chain}]'
-        while True:
-            found = endpoints(net, loads, instances, port_of_net)
-            if len(found) != 1:
-                where = flops[-1] if flops else f'scan_in[{chain}]'
-                raise CheckError(f'chain {chain} branches or stops after {where}: {len(found)} scan inputs or ports reached')
-            kind, target, inverted, passed = found[0]
-            inversions += inverted
-            buffers += passed
-            if kind == 'port':
-                if target != chain:
-                    raise CheckError(f'chain {chain} ends on scan_out[{target}]')
-                break
-            if target in flops or len(flops) > len(instances):
-                raise CheckError(f'chain {chain} loops at {target}')
-            flops.append(target)
-            inversions += 1
-            net = instances[target][1].get('QN')
-            if not net:
-                raise CheckError(f'scan flop {target} has no QN connection')
-        traced[chain] = {'flops': flops, 'inverted': inversions % 2, 'buffers': buffers}
+        flops, inverted, buffers, error = trace_chain(chain, loads, instances, port_of_net)
+        traced[chain] = {'flops': flops, 'inverted': inverted, 'buffers': buffers, 'error': error}
     return traced
 
 
-# Write Verilog models of the cells from their Liberty views
-def build_cell_models(libraries, build):
-    script = []
-    for number, library in enumerate(libraries):
-        plain = os.path.join(build, f'library_{number}.lib')
-        opener = gzip.open if library.endswith('.gz') else open
-        with opener(library, 'rt') as source, open(plain, 'w') as target:
-            shutil.copyfileobj(source, target)
-        script.append(f'read_liberty -ignore_miss_func -ignore_miss_dir {plain}')
-    models = os.path.join(build, 'cells.v')
-    script.append(f'write_verilog -noattr {models}')
-    with open(os.path.join(build, 'cells.ys'), 'w') as handle:
-        handle.write('\n'.join(script) + '\n')
-    run(['yosys', '-q', '-s', os.path.join(build, 'cells.ys')], os.path.join(build, 'cells.log'),
-        env={**os.environ, 'TMPDIR': '/tmp'})
-    return models
+# Hold each traced chain to the table: length, inversion and both ends
+def compare_table(table, traced):
+    faults = []
+    for chain, entry in sorted(table.items()):
+        if traced[chain]['error']:
+            continue
+        flops = traced[chain]['flops']
+        if len(flops) != entry['length']:
+            faults.append(f'chain {chain} has {len(flops)} flops, the table says {entry["length"]}')
+            continue
+        if traced[chain]['inverted'] != entry['inverted']:
+            faults.append(f'chain {chain} inverts {traced[chain]["inverted"]}, the table says {entry["inverted"]}')
+        if flops[0] != entry['first']:
+            faults.append(f'chain {chain} starts at {flops[0]}, the table says {entry["first"]}')
+        if flops[-1] != entry['last']:
+            faults.append(f'chain {chain} ends at {flops[-1]}, the table says {entry["last"]}')
+    return faults
 
 
-# Copy the netlist without fill, decap and tap cells, which have no model and no function
-def simulation_netlist(path, instances, build):
+# Pick a model for every cell of the netlist
+# The kit ships RVT models only, and the L and SL cells have the same function, so their names are mapped to the R
+# model in the simulation copy. A cell that the kit lacks takes a project model of its own name.
+def choose_models(masters, kit_files, model_files):
+    kit = set()
+    for path in kit_files:
+        kit.update(MODULE.findall(open(path, errors='replace').read()))
+    project = {}
+    for path in model_files:
+        for name in MODULE.findall(open(path, errors='replace').read()):
+            project.setdefault(name, path)
+    renamed = {}
+    used = []
+    missing = []
+    for master in sorted(masters):
+        match = LIBRARY_FLAVOUR.match(master)
+        kit_name = match.group(1) + 'R' if match else master
+        if kit_name in kit:
+            if kit_name != master:
+                renamed[master] = kit_name
+        elif master in project:
+            if project[master] not in used:
+                used.append(project[master])
+            say(f'{master} from {project[master]}')
+        else:
+            missing.append(master)
+    if missing:
+        raise CheckError(f'no model for {len(missing)} cell types, the first {missing[0]}')
+    return renamed, used
+
+
+# Copy the netlist for simulation
+# Fill, decap and tap cells have no function and no connection, so they are left out. Cell names take the kit's
+# flavour of their model.
+def simulation_netlist(path, instances, renamed, build):
     physical = {name for name, (master, pins) in instances.items() if PHYSICAL_CELL.match(master)}
     connected = [name for name in physical if instances[name][1]]
     if connected:
@@ -182,20 +229,63 @@ def simulation_netlist(path, instances, build):
     text, removed = pattern.subn('', text)
     if removed != len(physical):
         raise CheckError(f'{len(physical)} physical cells in the netlist, {removed} removed from the copy')
+    master = re.compile(r'^(\s*)(\w+)(\s)', re.M)
+    text = master.sub(lambda match: match.group(1) + renamed.get(match.group(2), match.group(2)) + match.group(3), text)
     target = os.path.join(build, 'netlist.v')
     with open(target, 'w') as handle:
+        handle.write('`timescale 1ns/1ps\n')
         handle.write(text)
     return target, removed
 
 
-def run(command, log, env=None):
+# Choose the least busy CPUs for the simulator
+# It sizes its thread pools from the CPUs that it may run on, so its affinity bounds its threads.
+def quiet_cpus(count):
+    allowed = sorted(os.sched_getaffinity(0))
+    if len(allowed) <= count:
+        return allowed
+
+    def sample():
+        times = {}
+        for line in open('/proc/stat'):
+            words = line.split()
+            if re.fullmatch(r'cpu\d+', words[0]):
+                values = [int(value) for value in words[1:]]
+                times[int(words[0][3:])] = (sum(values) - values[3] - values[4], sum(values))
+        return times
+
+    before = sample()
+    time.sleep(0.5)
+    after = sample()
+    load = {}
+    for cpu in allowed:
+        if cpu in before and cpu in after:
+            busy = after[cpu][0] - before[cpu][0]
+            total = after[cpu][1] - before[cpu][1]
+            load[cpu] = busy / total if total else 1.0
+    return sorted(allowed, key=lambda cpu: (load.get(cpu, 1.0), cpu))[:count]
+
+
+def simulate(command, cpus, log, cwd, limit):
+    say(f'running {" ".join(command[:2])} ... on CPUs {",".join(map(str, cpus))}, log in {log}')
     with open(log, 'w') as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env)
-    if result.returncode != 0:
-        tail = open(log).read().splitlines()[-15:]
-        for line in tail:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=cwd,
+                                   preexec_fn=lambda: os.sched_setaffinity(0, cpus))
+        watchdog = threading.Timer(limit, process.kill)
+        watchdog.start()
+        for line in process.stdout:
+            handle.write(line)
+            if line.startswith('scan shift:'):
+                print(f'  {line.rstrip()}', flush=True)
+        status = process.wait()
+        expired = not watchdog.is_alive() and status < 0
+        watchdog.cancel()
+    if expired:
+        raise CheckError(f'the simulator ran past {limit} s, log in {log}')
+    if status != 0:
+        for line in open(log).read().splitlines()[-15:]:
             print(f'    {line}')
-        raise CheckError(f'{command[0]} exited with {result.returncode}, log in {log}')
+        raise CheckError(f'the simulator exited with {status}, log in {log}')
 
 
 # Give each chain its own stream: alternating bits, a walking one, all ones and random bits
@@ -213,22 +303,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--chains', required=True, help='chain table written by the layout')
-    parser.add_argument('--lib', action='append', required=True, help='Liberty file of the standard cells')
-    parser.add_argument('--model', action='append', default=[], help='Verilog model of a macro or clock gate')
+    parser.add_argument('--simulator', required=True, help='command of the four-state simulator')
+    parser.add_argument('--cells', action='append', required=True, help="Verilog model file of the kit's cells")
+    parser.add_argument('--model', action='append', default=[], help='Verilog model of a macro or of a cell the kit lacks')
     parser.add_argument('--bench', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'scan', 'scan_shift_tb.sv'))
     parser.add_argument('--build', required=True)
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--pattern-bits', type=int, default=256)
+    parser.add_argument('--time-limit', type=int, default=600, help='seconds that the simulation may take')
     parser.add_argument('--report')
     args = parser.parse_args()
     start = time.time()
     os.makedirs(args.build, exist_ok=True)
     lines = []
+    faults = []
 
     try:
-        for path in [args.netlist, args.chains, args.bench] + args.lib + args.model:
+        for path in [args.netlist, args.chains, args.bench] + args.cells + args.model:
             if not os.path.isfile(path):
                 raise CheckError(f'missing input {path}')
+        if not args.simulator.strip():
+            raise CheckError('no simulator command')
 
         # Read the chain table and the netlist
         table = read_table(args.chains)
@@ -236,38 +331,54 @@ def main():
         say(f'reading {args.netlist}')
         instances, aliases = read_netlist(args.netlist)
         say(f'{len(instances)} instances, {len(aliases)} assignments')
-
-        # Trace the chains in the netlist and hold the table to them
         chains = sorted(table)
         if chains != list(range(len(chains))):
             raise CheckError(f'chains are numbered {chains}')
+
+        # Trace the chains in the netlist and hold the table to them
         traced = trace_chains(instances, aliases, chains)
         scan_flops = {name for name, (master, pins) in instances.items() if CHAIN_CELL.match(master)}
         stitched = set()
-        mismatches = []
         for chain in chains:
             flops = traced[chain]['flops']
             stitched.update(flops)
             entry = table[chain]
-            line = (f'chain {chain} {entry["clock"]}: {len(flops)} flops traced, {entry["length"]} in the table, '
-                    f'inverted {traced[chain]["inverted"]} traced, {entry["inverted"]} in the table, '
-                    f'{traced[chain]["buffers"]} buffers')
+            if traced[chain]['error']:
+                line = f'chain {chain} {entry["clock"]}: {traced[chain]["error"]}, {len(flops)} flops before'
+                faults.append(traced[chain]['error'])
+            else:
+                line = (f'chain {chain} {entry["clock"]}: {len(flops)} flops traced, {entry["length"]} in the table, '
+                        f'inverted {traced[chain]["inverted"]} traced, {entry["inverted"]} in the table, '
+                        f'{traced[chain]["buffers"]} buffers')
             say(line)
             lines.append(line)
-            if len(flops) != entry['length'] or traced[chain]['inverted'] != entry['inverted']:
-                mismatches.append(f'chain {chain}')
-            elif flops[0] != entry['first'] or flops[-1] != entry['last']:
-                mismatches.append(f'chain {chain} ends')
+        order = os.path.join(args.build, 'chain_order.txt')
+        with open(order, 'w') as handle:
+            handle.write('chain position flop\n')
+            for chain in chains:
+                for position, flop in enumerate(traced[chain]['flops']):
+                    handle.write(f'{chain} {position} {flop}\n')
+        say(f'traced order written to {order}')
+        table_faults = compare_table(table, traced)
+        for fault in table_faults:
+            say(fault)
+        faults += table_faults
         unstitched = scan_flops - stitched
         lines.append(f'scan flops {len(scan_flops)}, stitched {len(stitched)}')
         say(lines[-1])
-        if mismatches:
-            raise CheckError(f'the netlist and the chain table differ: {", ".join(mismatches)}')
         if unstitched:
-            raise CheckError(f'{len(unstitched)} scan flops are on no chain, the first {sorted(unstitched)[0]}')
+            faults.append(f'{len(unstitched)} of {len(scan_flops)} scan flops on no chain, the first {sorted(unstitched)[0]}')
+
+        # Take each chain's length and inversion from the trace, or from the table where the trace broke
+        shape = {}
+        for chain in chains:
+            if traced[chain]['error']:
+                shape[chain] = (table[chain]['length'], table[chain]['inverted'])
+            else:
+                shape[chain] = (len(traced[chain]['flops']), traced[chain]['inverted'])
 
         # Build the stimulus
-        longest = max(len(traced[chain]['flops']) for chain in chains)
+        longest = max(length for length, inverted in shape.values())
         cycles = args.pattern_bits + longest + 2
         streams = {chain: chain_stream(chain, args.pattern_bits) for chain in chains}
         stimulus = os.path.join(args.build, 'stimulus.hex')
@@ -278,65 +389,80 @@ def main():
                     if cycle < args.pattern_bits and streams[chain][cycle]:
                         word |= 1 << chain
                 handle.write(f'{word:04x}\n')
-        say(f'{args.pattern_bits} pattern bits a chain, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns')
+        say(f'{args.pattern_bits} pattern bits a chain, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns, from an unknown state')
 
-        # Compile the netlist with the cell models
-        say('writing cell models from Liberty with Yosys')
-        models = build_cell_models(args.lib, args.build)
-        netlist, removed = simulation_netlist(args.netlist, instances, args.build)
+        # Copy the netlist with the kit's cell names and list the sources
+        masters = {master for master, pins in instances.values() if not PHYSICAL_CELL.match(master)}
+        renamed, models = choose_models(masters, args.cells, args.model)
+        netlist, removed = simulation_netlist(args.netlist, instances, renamed, args.build)
         say(f'{removed} fill, decap and tap cells left out of the simulation copy')
-        say(f'compiling with Verilator, {args.threads} threads')
-        compile_start = time.time()
-        objects = os.path.join(args.build, 'obj')
-        shutil.rmtree(objects, ignore_errors=True)
-        run(['verilator', '--binary', '--timing', '-j', str(args.threads), '--top-module', 'scan_shift_tb',
-             '--timescale', '1ns/1ps', '--x-initial', 'unique', '--x-assign', 'unique',
-             '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-MULTIDRIVEN', '--Mdir', objects, '-o', 'scan_shift_sim',
-             '-CFLAGS', '-O0', args.bench, netlist, models] + args.model,
-            os.path.join(args.build, 'compile.log'))
-        say(f'compiled in {time.time() - compile_start:.0f} s')
+        lines.append(f'cell models: {len(args.cells)} kit files, {len(renamed)} LVT and SLVT cell types mapped to '
+                     f'their RVT models in {netlist}, project models {" ".join(models) or "none"}')
+        say(lines[-1])
+        for path in args.model:
+            if path not in models:
+                say(f'{path} not needed, the kit or another model has its cells')
+        sources = os.path.join(args.build, 'sources.f')
+        with open(sources, 'w') as handle:
+            for path in args.cells + models + [netlist, args.bench]:
+                handle.write(os.path.abspath(path) + '\n')
 
-        # Shift
-        response = os.path.join(args.build, 'response.hex')
+        # Shift from an unknown state, timing checks and path delays off
+        response = os.path.join(args.build, 'response.txt')
         if os.path.exists(response):
             os.remove(response)
-        run([os.path.join(objects, 'scan_shift_sim'), f'+stimulus={stimulus}', f'+response={response}',
-             f'+cycles={cycles}', '+verilator+rand+reset+2', '+verilator+seed+7'],
-            os.path.join(args.build, 'simulate.log'))
+        simulation_start = time.time()
+        command = shlex.split(args.simulator) + [sources, 'scan_shift_tb', '1', '--no-delays',
+                                                 f'+stimulus={stimulus}', f'+response={response}', f'+cycles={cycles}']
+        simulate(command, quiet_cpus(args.threads), os.path.join(args.build, 'simulate.log'), args.build,
+                 args.time_limit)
+        say(f'simulated in {time.time() - simulation_start:.0f} s')
         words = []
         for text in open(response):
             text = text.strip()
-            if not re.fullmatch(r'[0-9a-fA-F]{4}', text):
+            if not re.fullmatch(r'[01xXzZ]{16}', text):
                 raise CheckError(f'unparsed response line: {text}')
-            words.append(int(text, 16))
+            words.append(text.lower())
         if len(words) != cycles + 1:
             raise CheckError(f'{len(words)} response lines, {cycles + 1} expected')
 
-        # Compare each chain's output with its input, delayed by its length and inverted where it inverts
-        failed = []
+        # Hold every bit out of each chain, from its length on, to the stream in, inverted where the chain inverts
+        unknown_chains = []
+        wrong_chains = []
         for chain in chains:
-            length = len(traced[chain]['flops'])
-            inverted = traced[chain]['inverted']
-            observed = [(word >> chain) & 1 for word in words]
-            expected = [bit ^ inverted for bit in streams[chain]]
-            got = observed[length:length + args.pattern_bits]
-            errors = sum(1 for a, b in zip(got, expected) if a != b)
-            if errors:
+            length, inverted = shape[chain]
+            observed = [word[15 - chain] for word in words]
+            sent = streams[chain] + [0] * (cycles - args.pattern_bits)
+            expected = [str(bit ^ inverted) for bit in sent]
+            got = observed[length:]
+            unknown = sum(1 for bit in got if bit not in '01')
+            wrong = sum(1 for bit, want in zip(got, expected) if bit in '01' and bit != want)
+            seen = ''
+            if unknown:
+                unknown_chains.append(chain)
+                first = next(index for index, bit in enumerate(got) if bit not in '01')
+                seen = f', first unknown after {length + first} cycles'
+            elif wrong:
+                wrong_chains.append(chain)
+                stream = ''.join(map(str, streams[chain]))
+                flipped = ''.join(str(1 - bit) for bit in streams[chain])
                 delays = [delay for delay in range(1, len(words) - args.pattern_bits + 1)
-                          if observed[delay:delay + args.pattern_bits] in (streams[chain], [1 - bit for bit in streams[chain]])]
+                          if ''.join(observed[delay:delay + args.pattern_bits]) in (stream, flipped)]
                 seen = f', stream seen after {delays[0]} cycles' if delays else ', stream not seen at any delay'
-                failed.append(chain)
-            else:
-                seen = ''
-            line = f'chain {chain}: {args.pattern_bits} bits out after {length} cycles, {errors} wrong{seen}'
+            line = f'chain {chain}: {len(got)} bits out after {length} cycles, {wrong} wrong, {unknown} unknown{seen}'
             say(line)
             lines.append(line)
-        if failed:
-            raise CheckError(f'chains {failed} shifted wrong bits')
-        verdict = f'PASS scan shift: {len(chains)} chains, {len(stitched)} flops, every bit shifted through'
+        if unknown_chains:
+            faults.append(f'chains {unknown_chains} shifted unknown bits')
+        if wrong_chains:
+            faults.append(f'chains {wrong_chains} shifted wrong bits')
+        if faults:
+            verdict = f'FAIL scan shift: {"; ".join(faults)}'
+        else:
+            verdict = f'PASS scan shift: {len(chains)} chains, {len(stitched)} flops, every bit shifted through'
     except (CheckError, OSError) as error:
         say(str(error))
-        verdict = f'FAIL scan shift: {error}'
+        verdict = f'FAIL scan shift: {"; ".join(faults + [str(error)])}'
     except Exception as error:
         say(f'crashed: {error!r}')
         verdict = 'FAIL scan shift: the check crashed'

@@ -1,5 +1,7 @@
 // Scan shift testbench
 
+`timescale 1ns/1ps
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -78,15 +80,15 @@ module scan_shift_tb;
       $fatal(1);
     end
 
-    // Apply one bit a chain on each falling edge and record what the chains shift out
+    // Apply one bit a chain on each falling edge and record what the chains shift out, unknown bits included
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      $fwrite(response_file, "%h\n", scan_out);
+      $fwrite(response_file, "%b\n", scan_out);
       scan_in = stimulus[cycle];
-      if (cycle % 1000 == 0) $display("scan shift: cycle %0d of %0d", cycle, cycles);
+      if (cycle % 200 == 0) $display("scan shift: cycle %0d of %0d", cycle, cycles);
     end
     @(negedge clk);
-    $fwrite(response_file, "%h\n", scan_out);
+    $fwrite(response_file, "%b\n", scan_out);
     $fclose(response_file);
     $display("scan shift: %0d cycles shifted", cycles);
     $finish;

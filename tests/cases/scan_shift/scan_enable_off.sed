@@ -1,5 +1,7 @@
 # Tie off the scan enable of the first scan flop in the netlist
-# That flop then captures its functional input during shift, so its chain must shift wrong bits.
+# That flop then captures its functional input during shift, which is unknown from the start, so its chain
+# must shift unknown or wrong bits.
+# Verdict: ^FAIL scan shift: chains \[[0-9]+\] shifted (unknown|wrong) bits$
 /^ *SDFH/{
 :statement
 /;/!{
