@@ -117,7 +117,8 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# Whole sign-off of both revisions, each followed by the project's own checks, which run even where sign-off fails
+# Whole sign-off of both revisions, each followed by the project's own checks, which run even where sign-off fails,
+# and the read-back of both revisions' timing views
 # SIGNOFF_FLAGS passes options such as --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 signoff: all
@@ -126,6 +127,7 @@ signoff: all
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/cre_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/7_eco.def CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one

@@ -10,28 +10,64 @@ interface*).
 Views
 -----
 
-``make handoff`` builds every view from the committed files into
-``build/cre/handoff/``:
+The block ships in two revisions with the same pins, outline, clock tree and
+abstract. A chip built for the 1.00 GHz speed grade takes the base revision,
+and a chip built for the 1.05 GHz speed grade takes the ECO revision, which
+differs from the base only by the sizing, threshold swaps and buffers of the
+timing ECO. ``make handoff`` builds the views of both from the committed files,
+each into a folder of its own:
+
+=============================  ===========  =======  ==========================================
+Folder                         Revision     Clock    Built from
+=============================  ===========  =======  ==========================================
+``build/cre/handoff/base/``    base         1000 ps  ``final.odb``, ``4_route.spef``,
+                                                     ``final.gds``
+``build/cre/handoff/eco/``     ECO          952 ps   ``eco/7_eco.odb``, ``eco/7_eco.spef``,
+                                                     ``eco/7_eco.gds``
+=============================  ===========  =======  ==========================================
+
+Each folder holds the same files, written from that revision's routed database
+and its own extraction:
 
 ============================  ==========================================================
 View                          Use
 ============================  ==========================================================
 ``cre_top.gds``               layout, merged with the kit's cells and the SRAM abstracts
 ``cre_top.lef``               abstract for placement and routing at the top
-``cre_top_{ss,tt,ff}.lib``    timing views, one for each corner, each written in a
-                              session of its own from an SDC without the port
-                              driving cells
+``cre_top_{ss,tt,ff}.lib``    timing views, one for each corner (libraries
+                              ``cre_top_base_ss`` to ``cre_top_eco_ff``)
 ``cre_top.v``                 routed netlist with scan stitched, without fill, decap
                               and tap cells
 ``cre_top_physical.v``        the same with every cell and the power pins
-``cre_top_{ss,tt,ff}.spef``   parasitics of the routed block; the kit has one set of
-                              extraction rules, so the three files are equal
-``cre_top.sdc``               the block's functional constraints at the base period
+``cre_top.spef``              parasitics of the routed block, for every corner, since
+                              the kit has one set of extraction rules
+``cre_top.sdc``               the block's functional constraints at the revision's
+                              period
+``views.sha256``              SHA-256 sums of the files above
 ============================  ==========================================================
 
-The ECO revision at 1.05 GHz is handed over as its own database, DEF, GDS and
-netlist in ``build/cre/eco/``. Its pins, outline and clock tree equal the base
-revision's.
+Each timing view is written in a session that loads its corner alone, because
+with several corners loaded the fast view would get the slow clock-to-output
+and hide hold misses at the top. The views are written from the SDC without
+its ``set_driving_cell`` lines, so no arc counts the clock port's driving cell.
+Their setup and hold constraints include the block's 5% on-chip variation, but
+their clock-to-output arcs do not. Keep your cell derate of 5% on the block's
+instance (``set_timing_derate -cell_delay``), which then applies to those arcs
+alone.
+
+The port delays in ``cre_top.sdc`` count from the clock arrival at one register
+of the block near the mean of its tree (``-reference_pin``), as the budgets
+below do. Each timing view also gives the earliest and latest clock tree path
+of ``clk`` and ``clk_reg`` at its corner.
+
+``make handoff-check`` reads each timing view back into OpenSTA in a wrapper
+that holds the block as the view's cell, with the revision's SDC, and compares
+the worst setup and hold slack of every port group with flat timing of the
+netlist and SPEF at the same corner. It fails when a group differs by more
+than 6 ps or when a group or corner is missing. On the current views every
+group agrees within 1.2 ps, except the setup of the register port's inputs,
+which the views read up to 4.7 ps below flat timing. The run record
+*Hand-off views and their read-back* gives the figures.
 
 Placement and pins
 ------------------

@@ -52,3 +52,8 @@ eco-equiv: $(ECO_DIR)/7_eco.odb
 # Sign-off of the ECO revision
 eco-signoff: eco
 	signoff run signoff/cre_eco.toml -D build=$(BUILD)
+
+# Hand-off views of the ECO revision
+.PHONY: handoff-eco
+
+$(eval $(call handoff_views,eco,$(ECO_DIR)/7_eco.odb,$(ECO_DIR)/7_eco.spef,$(ECO_DIR)/7_eco.gds,$(ECO_PERIOD)))

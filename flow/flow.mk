@@ -123,28 +123,94 @@ $(LAYOUT_DIR)/final.gds: $(STAMPS)/layout_gds.hash
 gds: $(LAYOUT_DIR)/final.gds
 
 # Hand-off views
-# The views are timed at the base period. Each timing view is written in a session that reads its corner alone,
-# because with several corners loaded every view gets the slow clock to output. The kit's extraction rules have
-# one model, so every corner's SPEF is the same extraction of the routed layout.
-HANDOFF_DIR = $(LAYOUT_DIR)/handoff
+# Each revision gets a folder of its own under handoff/: the base at 1000 ps from the routed database here, the ECO
+# revision at its own period from the round's database (eco/eco.mk). Each timing view is written in a session that
+# reads its corner alone, because with several corners loaded every view gets the slow clock to output. The kit's
+# extraction rules have one model, so one SPEF serves every corner.
+HANDOFF_ROOT = $(LAYOUT_DIR)/handoff
 HANDOFF_PERIOD ?= 1000
 HANDOFF_CORNERS ?= ss tt ff
-HANDOFF_ENV = $(LAYOUT_ENV) PERIOD=$(HANDOFF_PERIOD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(LAYOUT_DIR)/4_route.spef
+HANDOFF_THREADS ?= 3
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/timing_view.tcl flow/settings.tcl flow/libraries.tcl $(LAYOUT_SDC)
 
-handoff: $(LAYOUT_DIR)/final.gds
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	@echo "handoff: views of $(LAYOUT_DIR)/final.odb at $(HANDOFF_PERIOD) ps into $(HANDOFF_DIR)"
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/cre_top.gds
-	@$(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl >$(LAYOUT_DIR)/handoff.log 2>&1 || \
-	    { tail -n 20 $(LAYOUT_DIR)/handoff.log; echo "handoff: views failed"; exit 1; }
+.PHONY: handoff handoff-base handoff-check handoff-check-bad
+
+# Views of one revision
+# Use: $(eval $(call handoff_views,NAME,DATABASE,SPEF,GDS,PERIOD)). The GDS must have a rule that builds the other
+# two first. The views are written again only when the content of these files or of the scripts changes.
+define handoff_views
+$(STAMPS)/handoff_$(1).hash: FORCE $(4)
+	@$(STAMP) $$@ $(2) $(3) $(4) $(HANDOFF_SCRIPTS) --vars "PERIOD=$(5) CORNERS=$(HANDOFF_CORNERS)"
+
+$(HANDOFF_ROOT)/$(1)/views.sha256: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_ROOT)/$(1)/views.sha256: $(STAMPS)/handoff_$(1).hash
+	@rm -rf $(HANDOFF_ROOT)/$(1)
+	@mkdir -p $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/logs
+	@echo "handoff: $(1) views of $(2) at $(5) ps into $(HANDOFF_ROOT)/$(1)"
+	@cp $(4) $(HANDOFF_ROOT)/$(1)/cre_top.gds
+	@cp $(3) $(HANDOFF_ROOT)/$(1)/cre_top.spef
+	@$(LAYOUT_ENV) PERIOD=$(5) HANDOFF_DB=$(2) HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
+	    $$(PNR_RUN) flow/handoff.tcl >$(HANDOFF_ROOT)/logs/$(1).log 2>&1 || \
+	    { tail -n 20 $(HANDOFF_ROOT)/logs/$(1).log; echo "handoff: $(1) views failed"; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "handoff: timing view at $$corner"; \
-	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/timing_view.tcl >$(LAYOUT_DIR)/handoff_$$corner.log 2>&1 || \
-	        { tail -n 20 $(LAYOUT_DIR)/handoff_$$corner.log; echo "handoff: $$corner view failed"; exit 1; }; \
-	    cp $(LAYOUT_DIR)/4_route.spef $(HANDOFF_DIR)/cre_top_$$corner.spef; \
+	    echo "handoff: $(1) timing view at $$$$corner"; \
+	    $(LAYOUT_ENV) PERIOD=$(5) HANDOFF_DB=$(2) HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) HANDOFF_CORNER=$$$$corner \
+	        HANDOFF_SPEF=$(HANDOFF_ROOT)/$(1)/cre_top.spef HANDOFF_LIBRARY=cre_top_$(1) \
+	        $$(PNR_RUN) flow/timing_view.tcl >$(HANDOFF_ROOT)/logs/$(1)_$$$$corner.log 2>&1 || \
+	        { tail -n 20 $(HANDOFF_ROOT)/logs/$(1)_$$$$corner.log; echo "handoff: $(1) $$$$corner view failed"; exit 1; }; \
 	done
-	@ls -l $(HANDOFF_DIR)
+	@cd $(HANDOFF_ROOT)/$(1) && sha256sum cre_top* >views.sha256.part && mv views.sha256.part views.sha256
+	@ls -l $(HANDOFF_ROOT)/$(1)
+
+handoff-$(1): $(HANDOFF_ROOT)/$(1)/views.sha256
+endef
+
+# Base revision
+$(eval $(call handoff_views,base,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/4_route.spef,$(LAYOUT_DIR)/final.gds,$(HANDOFF_PERIOD)))
+
+handoff: handoff-base handoff-eco
+	@echo "handoff: views of both revisions in $(HANDOFF_ROOT)/base and $(HANDOFF_ROOT)/eco"
+
+# Read-back check of the timing views
+# Each view is timed in a wrapper that holds the block as its library cell, with the revision's constraints, and
+# its worst slack per port group is held to flat timing of the hand-off netlist and SPEF at the same corner. The
+# tolerance is 1.5% of the longest port path at SS (the register port's address decode, about 400 ps), by which
+# the engine that writes the views and OpenSTA may differ in delay calculation. The views alone keep within 1 ps.
+HANDOFF_CHECK_DIR = $(HANDOFF_ROOT)/check
+HANDOFF_TOLERANCE ?= 6
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py --sdc $(LAYOUT_SDC) --tolerance $(HANDOFF_TOLERANCE) \
+                --threads $(HANDOFF_THREADS)
+
+handoff-check: handoff-base handoff-eco
+	@status=0; \
+	for revision in base eco; do \
+	    $(HANDOFF_CHECK) --views $(HANDOFF_ROOT)/$$revision --corners $(HANDOFF_CORNERS) \
+	        --out $(HANDOFF_CHECK_DIR)/$$revision || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL"; exit 1; fi; \
+	echo "handoff-check: PASS, both revisions at every corner"
+
+# Show the check failing on a view whose hold constraints were moved
+# The case takes 10 ps off every hold constraint of the base's fast view, so the view hides 10 ps of hold at every
+# input group. The target fails if the check passes, or fails on anything else.
+HANDOFF_BAD_CASE = tests/cases/handoff/hold_shift.txt
+
+handoff-check-bad: handoff-base
+	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	@$(PYTHON) scripts/liberty_shift.py --case $(HANDOFF_BAD_CASE) $(HANDOFF_ROOT)/base/cre_top_ff.lib \
+	    $(HANDOFF_CHECK_DIR)/bad/cre_top_ff.lib
+	@if $(HANDOFF_CHECK) --views $(HANDOFF_ROOT)/base --corners ff --view-lib ff=$(HANDOFF_CHECK_DIR)/bad/cre_top_ff.lib \
+	    --out $(HANDOFF_CHECK_DIR)/bad >$(HANDOFF_CHECK_DIR)/bad/check.log; then \
+	    cat $(HANDOFF_CHECK_DIR)/bad/check.log; echo "handoff-check-bad: the check passed a shifted view"; exit 1; fi
+	@grep '^FAIL\|^PASS' $(HANDOFF_CHECK_DIR)/bad/check.log
+	@for group in px_in stream_tready s_axi_in rst_n; do \
+	    awk -v group=$$group '$$1 == "FAIL" && $$2 == "ff" && $$3 == group && $$4 == "hold" && $$10 > 9 && $$10 < 11 \
+	        { found = 1 } END { exit !found }' $(HANDOFF_CHECK_DIR)/bad/check.log || \
+	        { echo "handoff-check-bad: no 10 ps hold failure at $$group"; exit 1; }; \
+	done
+	@[ $$(grep -c '^FAIL' $(HANDOFF_CHECK_DIR)/bad/check.log) -eq 4 ] || \
+	    { echo "handoff-check-bad: the check failed for another reason"; exit 1; }
+	@echo "handoff-check-bad: the check failed as it should"
 
 # Gate on the routed layout
 # The gate reads the route stage's own report and the router's DRC file. Slack misses may stand in the pending list.

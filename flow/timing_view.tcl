@@ -1,12 +1,11 @@
 # Engine timing view of one corner
 
 source flow/settings.tcl
-set out $::env(LAYOUT_DIR)
 set views $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set PERIOD $::env(PERIOD)
 set ::clock_tree_built 1
-read_db $out/final.odb
+read_db $::env(HANDOFF_DB)
 
 # Read this corner's views alone
 # With several corners loaded, every written view would get the slow corner's clock to output.
@@ -32,5 +31,5 @@ rename sdc_set_driving_cell set_driving_cell
 read_spef $::env(HANDOFF_SPEF)
 
 # Write the timing view
-write_timing_model -library_name cre_top_$corner $views/cre_top_$corner.lib
-puts "handoff: written the $tag timing view at $PERIOD ps"
+write_timing_model -library_name $::env(HANDOFF_LIBRARY)_$corner $views/cre_top_$corner.lib
+puts "handoff: written the $tag timing view of $::env(HANDOFF_DB) at $PERIOD ps"

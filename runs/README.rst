@@ -86,6 +86,14 @@ sign-off's static IR drop with the workload's activity, and the equivalence chec
 The shift simulation of the chains ran on L10 and L12 only, and M6 use over the macro field was counted on L12
 only. ASAP7 has no antenna rules, so no antenna repair runs.
 
+Hand-off runs
+-------------
+
+Run H1 wrote the hand-off views of both revisions from the layouts of L13 and E2, as rebuilt from the flow of
+commit ``33033fd``, and read each timing view back against flat timing at SS, TT and FF. Every port group agreed
+within 6 ps, and within 1.2 ps but for the register port's input setup (4.7 ps at SS). ``handoff.rst`` has the
+figures.
+
 Sign-off runs
 -------------
 
