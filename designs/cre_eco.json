@@ -60,6 +60,7 @@
       "+test=backpressure +seed=1",
       "+test=framing +seed=2",
       "+test=numerics",
+      "+test=numerics +case=rounding",
       "+test=config +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_reg",

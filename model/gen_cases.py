@@ -392,6 +392,57 @@ def config_case():
     return case
 
 
+def walsh_pattern(index):
+    """Row index of the natural-order Walsh matrix, one entry a pixel, as +1 and -1."""
+    parity = np.array([bin(index & pixel).count("1") & 1 for pixel in range(model.TILE_PIXELS)])
+    return 1 - 2 * parity
+
+
+# A ridge of 2^-19 rounds away on a pivot of 64 or more and adds one to the last
+# place of a pivot between 16 and 32
+TIE_RIDGE = 0x36000000
+
+
+def tie_tile(rng, attempts=4000):
+    """A tile whose second pivot update is a tie, and whose weight 2 that tie decides.
+
+    References 1 and 2 vary by 8 and 4 DN on orthogonal Walsh patterns, so the
+    first pivot is exactly 64 and its root 1/8. Pixel 0 of reference 2 is one
+    step up, which makes L_21 exactly 2^-10, and the update of the second pivot
+    then subtracts 2^-20, half its last place. The ridge makes that last bit odd,
+    so the exact result lies halfway and rounds to even. The test follows
+    reference 2 with a gain above 3, and the noise is drawn again until weight 2
+    is the lowest binary32 value that rounds to its Q15 code.
+    """
+    references = np.empty((model.TILE_PIXELS, 6), dtype=np.int64)
+    for k, amplitude in enumerate((8, 4, 8, 4, 2, 16)):
+        references[:, k] = 512 + amplitude * walsh_pattern(1 << k)
+    references[0, 1] += 1
+    for attempt in range(attempts):
+        weights = rng.normal(0, 0.2, 6)
+        weights[1] = rng.uniform(3.0, 3.9)
+        test = to_pixels((references - 512) @ weights + 500 + rng.normal(0, 2.0, model.TILE_PIXELS))
+        pixels = tile_of(test, references)
+        solution = model.solve_snapshot(model.gram_snapshot(pixels), TIE_RIDGE)
+        if solution.status or not solution.float_weights:
+            continue
+        # compare with the next binary32 value below a positive weight
+        weight = solution.float_weights[1]
+        below = weight - 1
+        if fp.sign_of(weight) == 0 and fp.f32_to_q15(below)[0] != fp.f32_to_q15(weight)[0]:
+            return pixels
+    raise RuntimeError("no tie tile in %d attempts" % attempts)
+
+
+def rounding_case():
+    rng = np.random.default_rng(1006)
+    case = Case("rounding")
+    tie_ridge = model.Config(ridge=TIE_RIDGE)
+    for index in range(3):
+        case.add_tile(tie_tile(rng), tie_ridge)
+    return case
+
+
 def short_case():
     rng = np.random.default_rng(1005)
     case = Case("short")
@@ -404,7 +455,7 @@ def main(root=CASES):
     root = Path(root)
     root.mkdir(parents=True, exist_ok=True)
     engines = {}
-    for build in (workload_case, numerics_case, framing_case, config_case, short_case):
+    for build in (workload_case, numerics_case, framing_case, config_case, short_case, rounding_case):
         case = build()
         engines[case.name] = (case, write_case(case, root))
     return engines

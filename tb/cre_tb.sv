@@ -10,6 +10,9 @@ module cre_tb;
   localparam int MAX_RESIDUALS = 16384;
   localparam int MAX_RECORD_BEATS = 256;
 
+  // Latency of every tile with res_tready held high, as the specification's latency table gives it
+  localparam int LATENCY_CYCLES = 246;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_PARAMS = 12'h004;
   localparam logic [11:0] ADDR_APPLY = 12'h010;
@@ -924,13 +927,16 @@ module cre_tb;
   endtask
 
   // Latency and rate over the residual stream
-  task automatic measure(output real rate, output int worst_latency);
+  task automatic measure(output real rate, output int worst_latency, output int best_latency);
     int beats;
     int span;
+    int latency;
     worst_latency = 0;
+    best_latency = 0;
     for (int t = 0; t < residual_tiles && t < complete_tiles && t < MAX_TILES; t++) begin
-      if (first_present_cycle[t] - last_beat_cycle[t] > worst_latency)
-        worst_latency = first_present_cycle[t] - last_beat_cycle[t];
+      latency = first_present_cycle[t] - last_beat_cycle[t];
+      if (latency > worst_latency) worst_latency = latency;
+      if (t == 0 || latency < best_latency) best_latency = latency;
     end
     rate = 0.0;
     if (residual_tiles >= 3) begin
@@ -1037,6 +1043,7 @@ module cre_tb;
   task automatic test_stream(input int pixel_rate, input int res_mode, input int rec_mode, input bit figures);
     real rate;
     int worst_latency;
+    int best_latency;
     rate_mode = pixel_rate;
     res_ready_mode = res_mode;
     rec_ready_mode = rec_mode;
@@ -1064,9 +1071,15 @@ module cre_tb;
     end
     run_case(200000);
     check_counters();
-    measure(rate, worst_latency);
-    $display("tiles: %0d complete in, %0d out, worst latency %0d cycles", complete_tiles, residual_tiles,
-             worst_latency);
+    measure(rate, worst_latency, best_latency);
+    $display("tiles: %0d complete in, %0d out, latency %0d to %0d cycles", complete_tiles, residual_tiles,
+             best_latency, worst_latency);
+
+    // A change in the solver's schedule delays every tile without changing a value, so hold the
+    // latency exactly wherever nothing stalls the residual stream
+    if (res_mode == READY_ALWAYS && (best_latency != LATENCY_CYCLES || worst_latency != LATENCY_CYCLES))
+      fail($sformatf("tile latency %0d to %0d cycles with res_tready held high, expected %0d", best_latency,
+                     worst_latency, LATENCY_CYCLES));
     if (figures) begin
       $display("FIGURE pixels_per_lane_cycle %0.4f", rate);
       $display("FIGURE tile_latency_cycles %0d", worst_latency);
