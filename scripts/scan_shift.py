@@ -313,6 +313,9 @@ def main():
     parser.add_argument('--time-limit', type=int, default=600, help='seconds that the simulation may take')
     parser.add_argument('--report')
     args = parser.parse_args()
+
+    # Hand the simulator whole paths, since it runs in the build folder
+    args.build = os.path.abspath(args.build)
     start = time.time()
     os.makedirs(args.build, exist_ok=True)
     lines = []
