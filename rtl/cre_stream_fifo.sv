@@ -82,9 +82,19 @@ module cre_stream_fifo #(
   end
 
 `ifndef SYNTHESIS
+  // Arm the overflow check at the first reset
+  // Until then the count holds its power-up value, so a full count with a write there is no overflow.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // Flag an overflow, which the credit counting must prevent
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid && count == COUNT_BITS'(DEPTH) && !(load_output && has_entries)) begin
+    if (check_armed && rst_n && in_valid && count == COUNT_BITS'(DEPTH) && !(load_output && has_entries)) begin
       $error("cre_stream_fifo overflow");
     end
   end
