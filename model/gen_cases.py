@@ -295,7 +295,70 @@ def numerics_case():
                       weight_order, -4.01, -3.99)
 
     case.add_tile(first_found(rng, weight_tile))
+
+    # residuals exactly at the saturation limits, then one step beyond them
+    for targets in EDGE_TARGETS:
+        case.add_tile(first_found(rng, lambda noise: edge_tile(rng, targets, noise)))
     return case
+
+
+# Each target residual is placed at an even and an odd pixel, one in each lane.
+# Dark reference spots under a bright test pixel give the positive targets, and
+# bright spots under a dark one the negative targets.
+EDGE_TARGETS = ((1023,), (-1024,), (1024, -1025))
+EDGE_PIXELS = ((300, 731), (518, 845))
+EDGE_SPOT_DARK = 100
+EDGE_SPOT_BRIGHT = 980
+
+
+def rounded_residuals(pixels, solution):
+    """Residuals before saturation, rounded as the specification gives them."""
+    values = np.asarray(pixels, dtype=np.int64)
+    prediction = values[:, 1:] @ np.asarray(solution.weights, dtype=np.int64) + solution.offset * (1 << 11)
+    return (values[:, 0] * (1 << 15) - prediction + (1 << 14)) >> 15
+
+
+def edge_tile(rng, targets, noise, steps=12):
+    """A tile whose rounded residuals hit each target exactly, or None.
+
+    The test is 1.5 times a mix of the references less 250 DN, so a dark spot
+    predicts about -100 DN and a bright one about 1220 DN. The test pixel at
+    each spot is moved by the miss until every target is hit, since one pixel
+    moves the fit only a little.
+    """
+    spots = {}
+    for target, places in zip(targets, EDGE_PIXELS):
+        for pixel in places:
+            spots[pixel] = EDGE_SPOT_DARK if target > 0 else EDGE_SPOT_BRIGHT
+    references = references_for(rng, 300, 700, noise=3.0, spots=spots)
+    prediction = references @ (1.5 * unit_weights(rng)) - 250.0
+    test = to_pixels(prediction + noise)
+    for step in range(steps):
+        pixels = tile_of(test, references)
+        solution = model.solve_snapshot(model.gram_snapshot(pixels))
+        rounded = rounded_residuals(pixels, solution)
+        misses = {pixel: target - int(rounded[pixel])
+                  for target, places in zip(targets, EDGE_PIXELS) for pixel in places}
+        if not any(misses.values()):
+            break
+        for pixel, miss in misses.items():
+            test[pixel] += miss
+        if test.min() < 0 or test.max() > model.PIXEL_MAX:
+            return None
+    else:
+        return None
+
+    # keep every other pixel inside the range, and check the model's saturation
+    others = np.ones(model.TILE_PIXELS, dtype=bool)
+    others[list(spots)] = False
+    if solution.status or np.any(np.abs(rounded[others]) > 200):
+        return None
+    residuals = model.synthesize(pixels, solution.weights, solution.offset, DEFAULT)
+    clipped = np.clip(rounded, model.RESIDUAL_MIN, model.RESIDUAL_MAX)
+    if residuals[0] != [int(value) for value in clipped] or residuals[5] != any(
+            target > model.RESIDUAL_MAX or target < model.RESIDUAL_MIN for target in targets):
+        raise RuntimeError("edge tile %s: model saturation differs from the rounded residuals" % (targets,))
+    return pixels
 
 
 def first_found(rng, search, attempts=8):

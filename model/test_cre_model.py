@@ -157,6 +157,7 @@ check(statuses[12] == model.STATUS_RESIDUAL_SATURATED, "residual saturation")
 check(statuses[13] == model.STATUS_SINGULAR, "singular flat tile")
 check(statuses[14] == model.STATUS_SINGULAR, "singular equal references")
 check(statuses[15] == 0, "last tile clean")
+check(statuses[19:22] == [0, 0, model.STATUS_RESIDUAL_SATURATED], "residuals at +1023 and -1024 unclipped, +1024 and -1025 clipped")
 
 # framing case
 print("framing case")

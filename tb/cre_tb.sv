@@ -322,6 +322,11 @@ module cre_tb;
       end
     end
 
+    // Mark edge E + 3 of the first core reset. Before it the core's registers may still hold their
+    // power-up values, so a run from a random start accepts design errors reported before this line.
+    if (core_resets == 1 && core_episode && cycle == core_first_low + 3)
+      $display("cycle %0d: the core holds its reset values from this edge", cycle);
+
     // Check pixel and stream handshakes quiet while the core resets
     if (core_episode && cycle >= core_first_low + 2 && cycle <= core_last_low + 3) begin
       if (px_ready !== 1'b0) fail($sformatf("px_ready is %b during core reset", px_ready));
