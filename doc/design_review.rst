@@ -83,8 +83,10 @@ First review
      - serious
      - Each clock gate's enable includes its domain's reset, and the minimum
        reset length covers the gate's latch.
-     - The four-state reset simulation, and gate-level runs of every bench
-       run from random start states.
+     - The four-state reset simulation, gate-level runs of every bench run
+       from random start states, and 290 RTL runs of the testbench from
+       random power-up states, which catch the solver gate without its reset
+       term.
    * - R9
      - With only ``rst_n`` asserted the register port still accepted reads
        and write-one-to-clear writes.

@@ -108,8 +108,19 @@ S2     ``fc3cdaf``  L12          base FAIL: hold at FF            +63.9       -0
 S2     ``fc3cdaf``  E1 on L12    ECO PASS at 952 ps               +35.9       +9.9       pass
 S3     ``1f03f21``  L13          base PASS                        +63.1       +9.9       pass
 S3     ``1f03f21``  E2 on L13    ECO PASS at 952 ps               +35.9       +9.9       pass
+S4     ``499b948``  L13          base PASS, outline goal          +63.1       +9.9       scan FAIL
+S4     ``499b948``  E2 on L13    ECO PASS at 952 ps               +35.9       +9.9       scan FAIL
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
-``layout_post_route_hold.rst``, and S3 in ``signoff_release.rst``. The record check was N/A in S2 and S3, which
+``layout_post_route_hold.rst``, and S3 in ``signoff_release.rst``.
+
+S4 is ``make signoff`` from a clean checkout of commit ``499b948``, the first with the outline goal in the limits,
+the four-state scan shift check and the hand-off views of both revisions. It rebuilt the same netlist and layouts
+as S3 (L13 and E2) and ended after 85 minutes. Both sign-offs passed with goals 4 of 4 and record 17 of 17
+(``SIGNOFF PASS cre: 29 passed``, ``SIGNOFF PASS cre_eco: 30 passed``), and the read-back of both revisions'
+timing views passed. The own checks passed but for scan shift, which failed on both layouts with
+``the simulator exited with 2``: the simulator runs in the check's build folder, and the relative path of its file
+list (``build/cre/checks/scan/sources.f``) did not resolve there. Commit ``19131a2`` hands it whole paths, after
+which the check passed on both layouts with the same relative folders. The record check was N/A in S2 and S3, which
 wrote ``signoff.csv`` with ``--record``.
