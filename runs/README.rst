@@ -110,6 +110,8 @@ S3     ``1f03f21``  L13          base PASS                        +63.1       +9
 S3     ``1f03f21``  E2 on L13    ECO PASS at 952 ps               +35.9       +9.9       pass
 S4     ``499b948``  L13          base PASS, outline goal          +63.1       +9.9       scan FAIL
 S4     ``499b948``  E2 on L13    ECO PASS at 952 ps               +35.9       +9.9       scan FAIL
+S5     ``54ecd2e``  L13          base PASS, release bars          +63.1       +9.9       pass
+S5     ``54ecd2e``  E2 on L13    ECO PASS at 952 ps, release      +35.9       +9.9       pass
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -124,3 +126,7 @@ timing views passed. The own checks passed but for scan shift, which failed on b
 list (``build/cre/checks/scan/sources.f``) did not resolve there. Commit ``19131a2`` hands it whole paths, after
 which the check passed on both layouts with the same relative folders. The record check was N/A in S2 and S3, which
 wrote ``signoff.csv`` with ``--record``.
+
+S5 is the release 1.0 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``54ecd2e``: both revisions passed under the release bars, every own check passed on both layouts and the
+read-back of both revisions' views passed, in 64 minutes. ``release_1_0.rst`` lists every check.
