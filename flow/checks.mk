@@ -3,6 +3,7 @@
 CHECKS_DIR ?= $(LAYOUT_DIR)/checks
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_ORDER ?= $(LAYOUT_DIR)/scan_order.txt
 SCAN_NETLIST ?= $(CHECKS_DIR)/final.v
 CHECK_THREADS ?= 4
 SLVT_LIMIT_PCT ?= 35
@@ -13,10 +14,11 @@ SCAN_CELLS = $(addprefix $(SCAN_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF
                SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 SCAN_MODELS = tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 SCAN_CASES = tests/cases/scan_shift
-SCAN_BAD_CASES = scan_enable_off.sed scan_input_tied.sed scan_input_cut.sed swap_first.swap swap_last.swap \
-                 clock_unknown.sed clock_stopped.sed
+SCAN_BAD_CASES = scan_enable_off.sed scan_input_tied.sed scan_input_cut.sed swap_first.swap swap_inner.swap \
+                 swap_last.swap clock_unknown.sed clock_stopped.sed
 
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator 'bash $(CURDIR)/tools/sim.sh' --chains $(SCAN_CHAINS) \
+             --order $(SCAN_ORDER) \
              $(foreach file,$(SCAN_CELLS),--cells $(file)) $(foreach model,$(SCAN_MODELS),--model $(model)) \
              --threads $(CHECK_THREADS)
 CLOCK_TREE = CLOCK_DEF=$(CHECK_DEF) CLOCK_THREADS=$(CHECK_THREADS) PERIOD=$(PERIOD) FLOW_HOME=$(FLOW_HOME) \
@@ -34,7 +36,7 @@ $(SCAN_NETLIST): $(CHECK_DEF) scripts/def_netlist.tcl
 	@mv $@.part $@
 
 # Shift every scan chain of the final netlist
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_ORDER)
 	@mkdir -p $(CHECKS_DIR)
 	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --build $(CHECKS_DIR)/scan --report $(CHECKS_DIR)/scan_shift.txt
 
@@ -78,7 +80,7 @@ vt-share-bad: $(CHECK_DEF)
 	@echo "vt-share-bad: the check failed as it should"
 
 # Each scan case is a sed script or a chain swap, and names the verdict it must end with.
-scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
+scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_ORDER)
 	@mkdir -p $(CHECKS_DIR)/bad
 	@failed=""; \
 	for file in $(SCAN_BAD_CASES); do \

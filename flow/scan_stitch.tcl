@@ -85,9 +85,12 @@ proc net_of {iterm label} {
 }
 
 # Stitch scan_in[i] through chain i to scan_out[i]
-# SDFH has only QN, so each stage inverts and a chain of odd length inverts the shifted data.
+# SDFH has only QN, so each stage inverts and a chain of odd length inverts the shifted data. Position 0 of the
+# order table is the flop next to scan_in[i].
 set report [open $::env(LAYOUT_DIR)/scan_chains.txt w]
 puts $report "chain clock length first last inverted"
+set order [open $::env(LAYOUT_DIR)/scan_order.txt w]
+puts $order "chain position instance"
 foreach entry $plan {
     lassign $entry chain clock members
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -98,8 +101,11 @@ foreach entry $plan {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $previous
     }
+    set position 0
     foreach member $members {
         set inst [lindex $member 0]
+        puts $order "$chain $position [$inst getName]"
+        incr position
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} { $si disconnect }
         $si connect $previous
@@ -128,3 +134,4 @@ foreach entry $plan {
     puts "scan stitch: chain $chain on $clock, $length flops"
 }
 close $report
+close $order

@@ -51,6 +51,39 @@ def read_table(path):
     return table
 
 
+# Read the order table that the layout wrote, one flop a line
+def read_order(path, table):
+    lines = [line.split() for line in open(path) if line.strip()]
+    if not lines or lines[0] != ['chain', 'position', 'instance']:
+        raise CheckError(f'{path} has no order table header')
+    order = defaultdict(dict)
+    owner = {}
+    for words in lines[1:]:
+        if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+            raise CheckError(f'unparsed line in {path}: {" ".join(words)}')
+        chain, position, flop = int(words[0]), int(words[1]), words[2].replace('\\', '')
+        if chain not in table:
+            raise CheckError(f'{path} lists chain {chain}, which the chain table lacks')
+        if position in order[chain]:
+            raise CheckError(f'{path} gives position {position} of chain {chain} twice')
+        if flop in owner:
+            raise CheckError(f'{path} lists {flop} twice, in chain {owner[flop]} and chain {chain}')
+        order[chain][position] = flop
+        owner[flop] = chain
+
+    # Hold the order table to the chain table, so that both come from one layout
+    flops = {}
+    for chain, entry in sorted(table.items()):
+        positions = order.get(chain, {})
+        if sorted(positions) != list(range(entry['length'])):
+            raise CheckError(f'{path} gives {len(positions)} positions of chain {chain}, '
+                             f'the chain table says {entry["length"]} flops')
+        flops[chain] = [positions[position] for position in range(entry['length'])]
+        if flops[chain] and (flops[chain][0] != entry['first'] or flops[chain][-1] != entry['last']):
+            raise CheckError(f'{path} disagrees with the chain table on the ends of chain {chain}')
+    return flops
+
+
 # Read the top module's instances and assignments
 def read_netlist(path):
     text = open(path).read()
@@ -166,22 +199,24 @@ def trace_chains(instances, aliases, chains):
     return traced
 
 
-# Hold each traced chain to the table: length, inversion and both ends
-def compare_table(table, traced):
+# Hold each traced chain to the tables: length and inversion, then the flop at every position
+# A chain that breaks is held to the order table up to the break.
+def compare_table(table, order, traced):
     faults = []
     for chain, entry in sorted(table.items()):
-        if traced[chain]['error']:
-            continue
         flops = traced[chain]['flops']
-        if len(flops) != entry['length']:
-            faults.append(f'chain {chain} has {len(flops)} flops, the table says {entry["length"]}')
-            continue
-        if traced[chain]['inverted'] != entry['inverted']:
-            faults.append(f'chain {chain} inverts {traced[chain]["inverted"]}, the table says {entry["inverted"]}')
-        if flops[0] != entry['first']:
-            faults.append(f'chain {chain} starts at {flops[0]}, the table says {entry["first"]}')
-        if flops[-1] != entry['last']:
-            faults.append(f'chain {chain} ends at {flops[-1]}, the table says {entry["last"]}')
+        if not traced[chain]['error']:
+            if len(flops) != entry['length']:
+                faults.append(f'chain {chain} has {len(flops)} flops, the table says {entry["length"]}')
+                continue
+            if traced[chain]['inverted'] != entry['inverted']:
+                faults.append(f'chain {chain} inverts {traced[chain]["inverted"]}, the table says {entry["inverted"]}')
+        held = zip(flops, order[chain])
+        misplaced = [position for position, (flop, listed) in enumerate(held) if flop != listed]
+        if misplaced:
+            first = misplaced[0]
+            faults.append(f'chain {chain} has {len(misplaced)} flops out of place, the first at position {first}: '
+                          f'{flops[first]}, the order table says {order[chain][first]}')
     return faults
 
 
@@ -303,6 +338,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--chains', required=True, help='chain table written by the layout')
+    parser.add_argument('--order', required=True, help='order table of every chain, written by the layout')
     parser.add_argument('--simulator', required=True, help='command of the four-state simulator')
     parser.add_argument('--cells', action='append', required=True, help="Verilog model file of the kit's cells")
     parser.add_argument('--model', action='append', default=[], help='Verilog model of a macro or of a cell the kit lacks')
@@ -322,15 +358,17 @@ def main():
     faults = []
 
     try:
-        for path in [args.netlist, args.chains, args.bench] + args.cells + args.model:
+        for path in [args.netlist, args.chains, args.order, args.bench] + args.cells + args.model:
             if not os.path.isfile(path):
                 raise CheckError(f'missing input {path}')
         if not args.simulator.strip():
             raise CheckError('no simulator command')
 
-        # Read the chain table and the netlist
+        # Read the chain and order tables and the netlist
         table = read_table(args.chains)
         say(f'{len(table)} chains in {args.chains}')
+        order = read_order(args.order, table)
+        say(f'{sum(len(flops) for flops in order.values())} flop positions in {args.order}')
         say(f'reading {args.netlist}')
         instances, aliases = read_netlist(args.netlist)
         say(f'{len(instances)} instances, {len(aliases)} assignments')
@@ -355,14 +393,14 @@ def main():
                         f'{traced[chain]["buffers"]} buffers')
             say(line)
             lines.append(line)
-        order = os.path.join(args.build, 'chain_order.txt')
-        with open(order, 'w') as handle:
-            handle.write('chain position flop\n')
+        traced_order = os.path.join(args.build, 'chain_order.txt')
+        with open(traced_order, 'w') as handle:
+            handle.write('chain position instance\n')
             for chain in chains:
                 for position, flop in enumerate(traced[chain]['flops']):
                     handle.write(f'{chain} {position} {flop}\n')
-        say(f'traced order written to {order}')
-        table_faults = compare_table(table, traced)
+        say(f'traced order written to {traced_order}')
+        table_faults = compare_table(table, order, traced)
         for fault in table_faults:
             say(fault)
         faults += table_faults
@@ -462,7 +500,7 @@ def main():
         if faults:
             verdict = f'FAIL scan shift: {"; ".join(faults)}'
         else:
-            verdict = f'PASS scan shift: {len(chains)} chains, {len(stitched)} flops, every bit shifted through'
+            verdict = f'PASS scan shift: {len(chains)} chains, {len(stitched)} flops in table order, every bit shifted through'
     except (CheckError, OSError) as error:
         say(str(error))
         verdict = f'FAIL scan shift: {"; ".join(faults + [str(error)])}'
