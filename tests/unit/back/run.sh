@@ -6,6 +6,13 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD_DIR:-$ROOT/build/unit/back}
 THREADS=${THREADS:-4}
 SEED=${SEED:-1}
+only_bad=0
+if [ "${1:-}" = --bad ]; then
+  only_bad=1
+elif [ $# -gt 0 ]; then
+  echo "usage: run.sh [--bad]"
+  exit 2
+fi
 mkdir -p "$BUILD"
 BUILD=$(cd "$BUILD" && pwd)
 cd "$ROOT"
@@ -73,36 +80,94 @@ echo "generating vectors"
 vectors_ok=0
 python3 tests/unit/back/gen_synth_vectors.py --lanes 2 --tiles 12 --seed 11 --out "$BUILD/vectors_2" || vectors_ok=1
 python3 tests/unit/back/gen_synth_vectors.py --lanes 1 --tiles 6 --seed 12 --out "$BUILD/vectors_1" || vectors_ok=1
+python3 tests/unit/back/gen_synth_vectors.py --edges --lanes 2 --seed 13 --out "$BUILD/edges_2" || vectors_ok=1
+python3 tests/unit/back/gen_synth_vectors.py --edges --lanes 1 --seed 14 --out "$BUILD/edges_1" || vectors_ok=1
 record $vectors_ok "vectors from the model"
+edge_tiles=0
+if [ -f "$BUILD/edges_2/weights.hex" ]; then
+  edge_tiles=$(wc -l <"$BUILD/edges_2/weights.hex")
+fi
 
-# Read-side runs at two lanes and at one, each a name and its plusargs
+# Read-side runs at two lanes and at one, each a name, its vector set and its plusargs
 synth_runs_2=(
-  "full rate|+tiles=12"
-  "back-pressure and slot gaps, seed 1|+tiles=12 +stall=1 +gaps=1 +seed=1"
-  "back-pressure and slot gaps, seed 2|+tiles=12 +stall=1 +gaps=1 +seed=2"
-  "back-pressure and slot gaps, seed 3|+tiles=12 +stall=1 +gaps=1 +seed=3"
-  "back-pressure only|+tiles=12 +stall=1 +seed=7"
-  "reset at cycle 900 under back-pressure|+tiles=12 +stall=1 +seed=900 +reset_cycle=900"
-  "reset at cycle 2600 under back-pressure|+tiles=12 +stall=1 +seed=2600 +reset_cycle=2600"
-  "reset at cycle 4321 under back-pressure|+tiles=12 +stall=1 +seed=4321 +reset_cycle=4321"
+  "full rate|vectors|+tiles=12"
+  "back-pressure and slot gaps, seed 1|vectors|+tiles=12 +stall=1 +gaps=1 +seed=1"
+  "back-pressure and slot gaps, seed 2|vectors|+tiles=12 +stall=1 +gaps=1 +seed=2"
+  "back-pressure and slot gaps, seed 3|vectors|+tiles=12 +stall=1 +gaps=1 +seed=3"
+  "back-pressure only|vectors|+tiles=12 +stall=1 +seed=7"
+  "reset at cycle 900 under back-pressure|vectors|+tiles=12 +stall=1 +seed=900 +reset_cycle=900"
+  "reset at cycle 2600 under back-pressure|vectors|+tiles=12 +stall=1 +seed=2600 +reset_cycle=2600"
+  "reset at cycle 4321 under back-pressure|vectors|+tiles=12 +stall=1 +seed=4321 +reset_cycle=4321"
+  "clip edges, full rate|edges|+tiles=$edge_tiles"
+  "clip edges, back-pressure and slot gaps|edges|+tiles=$edge_tiles +stall=1 +gaps=1 +seed=13"
 )
 synth_runs_1=(
-  "full rate|+tiles=6"
-  "back-pressure and slot gaps|+tiles=6 +stall=1 +gaps=1 +seed=5"
-  "reset at cycle 1500|+tiles=6 +reset_cycle=1500"
+  "full rate|vectors|+tiles=6"
+  "back-pressure and slot gaps|vectors|+tiles=6 +stall=1 +gaps=1 +seed=5"
+  "reset at cycle 1500|vectors|+tiles=6 +reset_cycle=1500"
+  "clip edges, full rate|edges|+tiles=$edge_tiles"
 )
 lane_names=([1]="1 lane" [2]="2 lanes")
+
+# Show that the clip-edge vectors catch a saturation bound off by one
+# Each case patches a copy of the lane and names the first failure that the testbench must report for it.
+bad_cases=(
+  "synth_clip_high.patch|FAIL cycle [0-9]+: record beat 0: "
+  "synth_clip_low.patch|FAIL cycle [0-9]+: residual beat [0-9]+: "
+)
+
+check_bad_copies() {
+  local entry patch_file expected name copy log status
+  for entry in "${bad_cases[@]}"; do
+    patch_file=tests/cases/${entry%%|*}
+    expected=${entry#*|}
+    name=bad_$(basename "$patch_file" .patch)
+    copy="$BUILD/$name"
+    log="$copy/run.log"
+    echo "clip edges at 2 lanes on a copy with $patch_file"
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp -r rtl "$copy/rtl"
+    if ! patch -p1 -s -d "$copy" <"$patch_file"; then
+      record 1 "clip edges catch $patch_file (patch does not apply)"
+      continue
+    fi
+    if ! build "$name" --top-module tb_synth -GLANES=2 tests/unit/back/tb_synth.sv "$copy/rtl/cre_synth.sv" \
+         "$copy/rtl/cre_synth_lane.sv" "$copy/rtl/cre_stream_fifo.sv" "$copy/rtl/cre_clock_gate.sv" \
+         tb/models/ICGx1_ASAP7_75t_L.sv; then
+      record 1 "clip edges catch $patch_file (build failed)"
+      continue
+    fi
+    "$BUILD/obj_$name/V$name" +dir="$BUILD/edges_2" +tiles="$edge_tiles" >"$log" 2>&1
+    status=$?
+    grep -E '^FAIL' "$log" | head -3 | sed 's/^/    /'
+    if check_synth "$log" $status >/dev/null; then
+      record 1 "clip edges catch $patch_file (the run passed)"
+    else
+      grep -m 1 '^FAIL cycle' "$log" | grep -qE "^$expected"
+      record $? "clip edges catch $patch_file"
+    fi
+  done
+}
+
+if [ $only_bad -eq 1 ]; then
+  check_bad_copies
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
 
 # Read side in Verilator
 for lanes in 2 1; do
   declare -n runs="synth_runs_$lanes"
   if build "synth_$lanes" --top-module tb_synth -GLANES=$lanes tests/unit/back/tb_synth.sv $SYNTH; then
     for entry in "${runs[@]}"; do
-      name="synth ${lane_names[$lanes]}, ${entry%%|*}"
+      IFS='|' read -r label set arguments <<<"$entry"
+      name="synth ${lane_names[$lanes]}, $label"
       echo "running $name"
       log="$BUILD/${name//[ ,]/_}.log"
       # shellcheck disable=SC2086
-      "$BUILD/obj_synth_$lanes/Vsynth_$lanes" +dir="$BUILD/vectors_$lanes" ${entry#*|} >"$log" 2>&1
+      "$BUILD/obj_synth_$lanes/Vsynth_$lanes" +dir="$BUILD/${set}_$lanes" $arguments >"$log" 2>&1
       check_synth "$log" $?
       record $? "$name"
     done
@@ -111,6 +176,8 @@ for lanes in 2 1; do
   fi
   unset -n runs
 done
+
+check_bad_copies
 
 # Stream FIFO alone, at the record and residual depths and two odd ones
 fifo_depths="8 32 1 5"
@@ -154,12 +221,13 @@ fi
 for lanes in 2 1; do
   declare -n runs="synth_runs_$lanes"
   for entry in "${runs[@]}"; do
-    name="synth ${lane_names[$lanes]}, ${entry%%|*}"
+    IFS='|' read -r label set arguments <<<"$entry"
+    name="synth ${lane_names[$lanes]}, $label"
     echo "four-state $name"
     log="$FOUR_STATE/${name//[ ,]/_}.log"
     # shellcheck disable=SC2086
     simulate_four_state "$log" tb_synth "LANES=$lanes" tests/unit/back/tb_synth.sv $SYNTH -- \
-      +dir="$BUILD/vectors_$lanes" ${entry#*|}
+      +dir="$BUILD/${set}_$lanes" $arguments
     check_synth "$log" $?
     record $? "four-state $name"
   done

@@ -269,6 +269,10 @@ module tb_synth #(
         record_count <= record_count + 1;
       end
       if (ev_residual_saturated && !rec_done) fail("residual saturation event without a record");
+      if (rec_done && ev_residual_saturated != expected_records[4*records_done][35]) begin
+        fail($sformatf("residual saturation event %0b on record %0d, expected %0b", ev_residual_saturated, records_done,
+                       expected_records[4*records_done][35]));
+      end
       if (ev_tile_out != rec_done) fail("tile-out event differs from rec_done");
     end
   end
