@@ -131,7 +131,8 @@ HANDOFF_ROOT = $(LAYOUT_DIR)/handoff
 HANDOFF_PERIOD ?= 1000
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_THREADS ?= 3
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/timing_view.tcl flow/settings.tcl flow/libraries.tcl $(LAYOUT_SDC)
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/timing_view.tcl scripts/read_cell_libraries.tcl flow/settings.tcl flow/libraries.tcl \
+                   $(LAYOUT_SDC)
 
 .PHONY: handoff handoff-base handoff-check handoff-check-bad
 

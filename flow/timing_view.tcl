@@ -1,6 +1,7 @@
 # Engine timing view of one corner
 
 source flow/settings.tcl
+source scripts/read_cell_libraries.tcl
 set views $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set PERIOD $::env(PERIOD)
@@ -10,15 +11,7 @@ read_db $::env(HANDOFF_DB)
 # Read this corner's views alone
 # With several corners loaded, every written view would get the slow corner's clock to output.
 set tag [string toupper $corner]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt [list $base_vt $fast_vt] {
-    set vt_name [expr {$vt eq "L" ? "LVT" : "SLVT"}]
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt_name $tag]
-    }
-}
-read_liberty $lib_dir/$macro_master.lib
+read_cell_libraries $tag
 
 # Read the constraints without the port driving cells
 # The timing model would count the clock port's driving cell into every arc, so the top would read the block's

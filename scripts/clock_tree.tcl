@@ -1,6 +1,7 @@
 # Clock tree check
 
 source flow/settings.tcl
+source scripts/read_cell_libraries.tcl
 
 set def_file $::env(CLOCK_DEF)
 set out $::env(CLOCK_OUT)
@@ -78,15 +79,7 @@ read_def $def_file
 say "read $def_file"
 
 # Read this corner's views
-set lib_dir $platform_dir/lib/NLDM
-foreach vt [list $base_vt $fast_vt] {
-    set vt_name [expr {$vt eq "L" ? "LVT" : "SLVT"}]
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt_name $tag]
-    }
-}
-read_liberty $lib_dir/$macro_master.lib
+read_cell_libraries $tag
 
 # Record any clock-path slew limit while the SDC is read
 set clock_slew_limits {}

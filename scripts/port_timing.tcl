@@ -1,6 +1,7 @@
 # Port timing of the engine, flat or from its timing view
 
 source flow/settings.tcl
+source scripts/read_cell_libraries.tcl
 set mode $::env(PORT_MODE)
 set corner $::env(PORT_CORNER)
 set views $::env(PORT_VIEWS)
@@ -14,16 +15,7 @@ proc say {text} {
 }
 
 # Read this corner's cell views
-# The SRAM has a typical view only, read at every corner with the derate that the SDC sets.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt [list $base_vt $fast_vt] {
-    set vt_name [expr {$vt eq "L" ? "LVT" : "SLVT"}]
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt_name $tag]
-    }
-}
-read_liberty $lib_dir/$macro_master.lib
+read_cell_libraries $tag
 
 # Read the block, flat with its extraction or as one cell of its view
 if {$mode eq "flat"} {
