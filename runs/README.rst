@@ -75,6 +75,8 @@ Records of the runs that decided something:
 * ``layout_scan_enable.rst``: the scan enable tree is kept through the later repairs (L10 to L12).
 * ``layout_post_route_hold.rst``: a hold repair after the detailed route closes the last hold miss of the
   sign-off (L12 to L13).
+* ``floorplan_channels.rst``: the solver cells in the read channels' upper halves, with their congestion and the
+  read path's slack, cost nothing, so the floorplan stays (L13).
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 
