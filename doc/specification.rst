@@ -294,6 +294,7 @@ Beat    Bits       Field
 ======  =========  ===========================================
 0       [31:0]     tile number
 0       [39:32]    status
+0       [50:40]    peak absolute residual (revision 1.1)
 1       [17:0]     weight 1 (reference 1)
 1       [35:18]    weight 2
 1       [53:36]    weight 3
@@ -306,6 +307,14 @@ Beat    Bits       Field
 ======  =========  ===========================================
 
 ``rec_tlast`` is high on beat 3.
+
+The peak absolute residual is the largest ``|residual|`` over every pixel of
+the tile and every lane, unsigned, taken after rounding and saturation, so a
+pixel saturated at -1024 gives 1024. A tile whose residuals are all zero gives
+0. It covers the tile's last pixel, and it starts again at the first pixel of
+the next tile, also when that tile follows with no gap. An abandoned tile gives
+no record, so it leaves no peak. Release 1.0 (revision 1.0) gives zero in bits
+``[50:40]`` of beat 0, and every other field is the same in both revisions.
 
 Latency and throughput
 ----------------------
