@@ -82,6 +82,7 @@ equiv-route: $(ROUTED_NETLIST)
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/peak.mk
 include flow/pictures.mk
 
 # Tests
