@@ -21,7 +21,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
-all: synth equiv route gds equiv-route handoff eco eco-equiv doc-pictures
+all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak doc-pictures
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -118,17 +118,35 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# Whole sign-off of both revisions, each followed by the project's own checks, which run even where sign-off fails,
-# and the read-back of both revisions' timing views
-# SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+# make signoff signs off release 1.1: both revisions of the functional ECO, each followed by the project's own
+# checks, which run even where sign-off fails, then the equivalence proofs of both ECO netlists and the read-back
+# of both revisions' timing views. RELEASE=1.0 signs off release 1.0's two revisions the same way. SIGNOFF_FLAGS
+# passes options such as --record to the sign-off command.
+RELEASE ?= 1.1
 SIGNOFF_FLAGS ?=
-signoff: all
+
+.PHONY: signoff-1.0 signoff-1.1
+
+signoff: signoff-$(RELEASE)
+
+signoff-1.0: all
 	@status=0; \
 	signoff run signoff/cre.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/cre_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/7_eco.def CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	exit $$status
+
+signoff-1.1: all
+	@status=0; \
+	signoff run signoff/cre_peak.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cre_eco_peak.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory peak-checks || status=1; \
+	for revision in base eco; do \
+	    $(MAKE) --no-print-directory peak-equiv-$$revision peak-kept-$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff-check-peak || status=1; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one

@@ -178,15 +178,17 @@ peak-check:
 $(eval $(call peak_equiv,base,$(ROUTED_NETLIST),$(PEAK_BASE_DIR)))
 $(eval $(call peak_equiv,eco,$(ECO_DIR)/7_eco.v,$(PEAK_ECO_DIR)))
 
-# Own checks of both 1.1 layouts, each with the chain tables that its ECO wrote
+# Own checks of both 1.1 layouts, each with the chain tables that its ECO wrote, and the chain lengths allowed to
+# differ by the flops that the ECO added to one chain
 .PHONY: peak-checks
 
 peak-checks: peak
 	@status=0; \
 	for revision in base eco; do \
 	    dir=$(PEAK_DIR)/$$revision; \
+	    added=$$(awk '$$1 == "flops_added" { print $$2 }' $$dir/peak_report.txt); \
 	    $(MAKE) --no-print-directory checks CHECK_DEF=$$dir/8_peak.def CHECKS_DIR=$$dir/checks \
-	        SCAN_CHAINS=$$dir/scan_chains.txt SCAN_ORDER=$$dir/scan_order.txt || status=1; \
+	        SCAN_CHAINS=$$dir/scan_chains.txt SCAN_ORDER=$$dir/scan_order.txt CHAIN_SPREAD=$$((added + 1)) || status=1; \
 	done; \
 	exit $$status
 

@@ -51,9 +51,12 @@ vt-share: $(CHECK_DEF)
 	$(VT_SHARE) --def $(CHECK_DEF) --report $(CHECKS_DIR)/vt_share.txt
 
 # Utilization, pin sides and the other floorplan targets on the final layout
+# The flow balances the clk chains to within one flop. A functional ECO that adds flops to one chain passes their
+# count plus one as CHAIN_SPREAD.
+CHAIN_SPREAD ?= 1
 floorplan-final: $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	@$(CHECK_FLOORPLAN) --def $(CHECK_DEF) >$(CHECKS_DIR)/floorplan.txt; status=$$?; \
+	@$(CHECK_FLOORPLAN) --def $(CHECK_DEF) --chain-spread $(CHAIN_SPREAD) >$(CHECKS_DIR)/floorplan.txt; status=$$?; \
 	    cat $(CHECKS_DIR)/floorplan.txt; exit $$status
 
 # Run every check, even after one fails

@@ -145,6 +145,9 @@ def main():
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--no-scan', action='store_true', help='for a floorplan before the chains are stitched')
+    parser.add_argument('--chain-spread', type=int, default=1,
+                        help='most flops between the longest and shortest clk chain; an ECO that adds flops to one '
+                             'chain passes its count')
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -432,7 +435,7 @@ def main():
     register_clock = [len(m) for i, m, c, _ in chains if c == {'clk_reg'}]
     if len(core_clock) != int(settings['scan_chains_core']) or len(register_clock) != int(settings['scan_chains_register']):
         problems.append(f'{len(core_clock)} chains on clk and {len(register_clock)} on clk_reg')
-    if core_clock and max(core_clock) - min(core_clock) > 1:
+    if core_clock and max(core_clock) - min(core_clock) > args.chain_spread:
         problems.append(f'clk chains from {min(core_clock)} to {max(core_clock)} flops')
     check.result('scan chains', not problems, '; '.join(problems[:5]) or
                  f'{len(chains)} chains, clk {min(core_clock)} to {max(core_clock)} flops, clk_reg {register_clock}')
