@@ -160,3 +160,77 @@ Second review
        after ``rst_n`` is first seen, so the port is closed first.
      - ``test=reset_core`` and ``test=reset_both`` with ``rst_n`` asserted
        in each phase of ``clk_reg``.
+
+Release 1.1: peak residual
+--------------------------
+
+The functional change of release 1.1 has the hazards below, each with a
+failing case worked through the read side's pipeline, its fix and its test.
+Row P6 came from the first trial of the ECO, after which the running peak was
+moved one register later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The record is built the cycle after the tile's last residual, so a
+       peak register that takes the last beat one cycle late leaves the last
+       pixel out of its own tile's peak.
+     - serious
+     - The record takes the running peak with the last beat already folded
+       in (``tile_peak_next``), not the register.
+     - ``test=peak`` (peaks on pixels 1022 and 1023), unit test of the read
+       side (peak on the last pixel)
+   * - P2
+     - With back-to-back tiles and no gap, the next tile's first pixel
+       arrives while the last record is built, so a peak cleared by the
+       record, or not cleared at all, mixes two tiles.
+     - serious
+     - The first beat of a tile loads the peak instead of comparing, as the
+       energy sum does, and the record copies the peak at the tile's end.
+     - ``test=peak`` (a small-peak tile right after a large one, with every
+       boundary checked to be gapless)
+   * - P3
+     - At ``LANES = 2`` a peak in lane 1 alone is lost if only lane 0's
+       residual is compared.
+     - minor
+     - Both lanes' magnitudes are compared before the running compare.
+     - ``test=peak`` (lane 1 only and lane 0 only), unit test of the read
+       side
+   * - P4
+     - A residual of -1024 has no positive twin in 11 signed bits, so a
+       magnitude taken in 11 signed bits gives -1024 or 0.
+     - serious
+     - The magnitude is unsigned 11 bits, so -1024 gives 1024.
+     - ``test=peak`` (tiles saturated at -1024 and at +1023)
+   * - P5
+     - An abandoned tile never reaches the read side, but a peak kept
+       across tiles would carry its neighbour's value into the next good
+       tile.
+     - minor
+     - None needed beyond P2: the peak is per tile and loaded at each first
+       beat.
+     - ``test=peak`` (four abandoned tiles before good ones)
+   * - P6
+     - Magnitude, lane compare and running compare in one cycle left
+       -358 ps at SS in the first trial of the ECO, since the logic was
+       placed into free sites up to 20 um from its neighbours.
+     - serious
+     - The lanes' peak is registered, and the running compare follows in
+       the next cycle, with P1's fold-in.
+     - ECO runs E2 and E3 (``runs/eco_peak.rst``), sign-off slack
+   * - P7
+     - Back-pressure in a tile's last rows holds its last residuals in the
+       FIFO, and a record built from a count of sent beats would close the
+       peak early.
+     - minor
+     - The peak follows the lanes' output, before the FIFO, like the
+       energy.
+     - ``test=peak_stall`` (residual and record stream held in the last
+       rows, long holds beyond the FIFO depth)

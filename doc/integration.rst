@@ -10,21 +10,34 @@ interface*).
 Views
 -----
 
-The block ships in two revisions with the same pins, outline, clock tree and
-abstract. A chip built for the 1.00 GHz speed grade takes the base revision,
-and a chip built for the 1.05 GHz speed grade takes the ECO revision, which
-differs from the base only by the sizing, threshold swaps and buffers of the
-timing ECO. ``make handoff`` builds the views of both from the committed files,
-each into a folder of its own:
+The block ships in two speed grades, and release 1.1 adds one field to the
+record stream: the tile's peak absolute residual in bits ``[50:40]`` of record
+beat 0, where release 1.0 gives zero (*Computed-reference engine
+specification*, section *Record*). Pins, outline, clock tree and abstract are
+the same in every revision, so a chip that was built around release 1.0 takes
+release 1.1 without a change at the top. Only the record's consumer sees the
+new bits.
 
-=============================  ===========  =======  ==========================================
-Folder                         Revision     Clock    Built from
-=============================  ===========  =======  ==========================================
-``build/cre/handoff/base/``    base         1000 ps  ``final.odb``, ``4_route.spef``,
-                                                     ``final.gds``
-``build/cre/handoff/eco/``     ECO          952 ps   ``eco/7_eco.odb``, ``eco/7_eco.spef``,
-                                                     ``eco/7_eco.gds``
-=============================  ===========  =======  ==========================================
+A chip built for the 1.00 GHz speed grade takes the base revision, and a chip
+built for the 1.05 GHz speed grade takes the ECO revision, which differs from
+the base only by the sizing, threshold swaps and buffers of the timing ECO.
+Release 1.1 of each grade is that grade's release 1.0 database with the
+functional ECO on it (``eco/peak.tcl``). ``make handoff handoff-peak`` builds
+the views of all four from the committed files, each into a folder of its
+own:
+
+=================================  ============  =======  ==========================================
+Folder                             Revision      Clock    Built from
+=================================  ============  =======  ==========================================
+``build/cre/handoff/base/``        1.0 base      1000 ps  ``final.odb``, ``4_route.spef``,
+                                                          ``final.gds``
+``build/cre/handoff/eco/``         1.0 ECO       952 ps   ``eco/7_eco.odb``, ``eco/7_eco.spef``,
+                                                          ``eco/7_eco.gds``
+``build/cre/handoff/peak_base/``   1.1 base      1000 ps  ``build/peak/base/8_peak.odb``,
+                                                          ``8_peak.spef``, ``8_peak.gds``
+``build/cre/handoff/peak_eco/``    1.1 ECO       952 ps   ``build/peak/eco/8_peak.odb``,
+                                                          ``8_peak.spef``, ``8_peak.gds``
+=================================  ============  =======  ==========================================
 
 Each folder holds the same files, written from that revision's routed database
 and its own extraction:
@@ -35,7 +48,7 @@ View                          Use
 ``cre_top.gds``               layout, merged with the kit's cells and the SRAM abstracts
 ``cre_top.lef``               abstract for placement and routing at the top
 ``cre_top_{ss,tt,ff}.lib``    timing views, one for each corner (libraries
-                              ``cre_top_base_ss`` to ``cre_top_eco_ff``)
+                              ``cre_top_base_ss`` to ``cre_top_peak_eco_ff``)
 ``cre_top.v``                 routed netlist with scan stitched, without fill, decap
                               and tap cells
 ``cre_top_physical.v``        the same with every cell and the power pins

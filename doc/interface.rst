@@ -4,6 +4,9 @@ Computed-reference engine interface
 This is what you see at the ports and registers of ``cre_top``. Numeric
 formats, framing rules and the record layout are in the specification
 (*Computed-reference engine specification*). Widths assume ``LANES = 2``.
+This page describes revision 1.1, whose record carries the tile's peak
+absolute residual in beat 0, bits ``[50:40]``. Release 1.0 gives zero in those
+bits, and every port, register and other bit is the same in both.
 
 Ports
 -----
@@ -26,7 +29,7 @@ Port                   Dir   Width      Clock        Description
 ``res_tlast``          out   1          ``clk``      the tile's last beat
 ``rec_tvalid``         out   1          ``clk``      record stream, four beats a tile
 ``rec_tready``         in    1          ``clk``
-``rec_tdata``          out   64         ``clk``
+``rec_tdata``          out   64         ``clk``      record beat, peak residual in beat 0 ``[50:40]``
 ``rec_tlast``          out   1          ``clk``      beat 3 of a record
 ``s_axi_awvalid``      in    1          ``clk_reg``  AXI4-Lite write address
 ``s_axi_awready``      out   1          ``clk_reg``
