@@ -30,6 +30,9 @@ E1     as L10, base as L12       ECO 1       +32.3     0       +10.2       not r
 L13    as L10, tree as L12       routing     +26.9     0       +10.2       0         0      68.4%  242.028 x 161.460   62 s     8
 L14    as L10, tree as L12       routing     +26.9     0       +9.4        0         0      68.3%  242.028 x 161.460   50 s     8
 E2     as L10, base as L13       ECO 1       +32.3     0       +10.2       not read  0      68.4%  242.028 x 161.460   18 s     4
+P1     72,707 cells, 13,109 fl.  peak ECO    -358.6    -3874   +10.2       not read  0      68.7%  242.028 x 161.460   60 s     8
+P2     71,780 cells, 13,122 fl.  peak ECO    +0.5      0       +10.2       not read  0      68.7%  242.028 x 161.460   60 s     7
+P3     as P2, base as E2         peak ECO    +32.1     0       +10.2       not read  0      68.7%  242.028 x 161.460   60 s     7
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
@@ -75,6 +78,8 @@ Records of the runs that decided something:
 * ``layout_scan_enable.rst``: the scan enable tree is kept through the later repairs (L10 to L12).
 * ``layout_post_route_hold.rst``: a hold repair after the detailed route closes the last hold miss of the
   sign-off (L12 to L13).
+* ``eco_peak.rst``: the functional ECO of release 1.1 on both revisions, and why the running peak is registered
+  (P1 to P3).
 * ``floorplan_channels.rst``: the solver cells in the read channels' upper halves, with their congestion and the
   read path's slack, cost nothing, so the floorplan stays (L13).
 
@@ -96,6 +101,11 @@ commit ``33033fd``, and read each timing view back against flat timing at SS, TT
 within 6 ps, and within 1.2 ps but for the register port's input setup (4.7 ps at SS). ``handoff.rst`` has the
 figures.
 
+Run H2 wrote the views of both 1.1 revisions from the layouts of P2 and P3 (``make handoff-peak``) and read them
+back (``make handoff-check-peak``): every port group agreed with flat timing within 6 ps at SS, TT and FF. The
+largest difference, 4.1 ps, is the hold of ``rec_tready`` into ``u_synth.u_record_fifo.out_data[50]``, a path
+through the new logic.
+
 Sign-off runs
 -------------
 
@@ -114,6 +124,8 @@ S4     ``499b948``  L13          base PASS, outline goal          +63.1       +9
 S4     ``499b948``  E2 on L13    ECO PASS at 952 ps               +35.9       +9.9       scan FAIL
 S5     ``54ecd2e``  L13          base PASS, release bars          +63.1       +9.9       pass
 S5     ``54ecd2e``  E2 on L13    ECO PASS at 952 ps, release      +35.9       +9.9       pass
+S6     working      P2 on L13    1.1 base PASS, record            +61.9       +9.9       pass
+S7     working      P3 on E2     1.1 ECO PASS at 952 ps, record   +35.6       +9.9       pass
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -132,3 +144,10 @@ wrote ``signoff.csv`` with ``--record``.
 S5 is the release 1.0 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 ``54ecd2e``: both revisions passed under the release bars, every own check passed on both layouts and the
 read-back of both revisions' views passed, in 64 minutes. ``release_1_0.rst`` lists every check.
+
+S6 and S7 are trial runs of the two release 1.1 configurations (``signoff/cre_peak.toml`` and
+``signoff/cre_eco_peak.toml``) from the working tree on top of commit ``a770ea5``, with the testbench folded to
+twelve runs, each with ``--record`` (``SIGNOFF PASS cre_peak: 29 passed``, ``SIGNOFF PASS cre_eco_peak: 29
+passed``; record N/A, since they wrote the rows). They took about 30 and 17 minutes. The own checks of both 1.1
+layouts (``make peak-checks``) passed, the floorplan check with the chain spread that the ECO allows.
+``release_1_1.rst`` has the figures.

@@ -29,3 +29,33 @@ cre_eco,setup_slack_ns,0.035903
 cre_eco,synth_cells,71418
 cre_eco,timed_endpoints,54688
 cre_eco,wire_length_um,875817
+cre_eco_peak,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_eco_peak,bench_pixels_per_lane_cycle,1
+cre_eco_peak,bench_tile_latency_cycles,246
+cre_eco_peak,cell_area_um2,12761.9
+cre_eco_peak,core_area_um2,37353.4
+cre_eco_peak,die_area_um2,39077.8
+cre_eco_peak,excepted_endpoints,0
+cre_eco_peak,exceptions,2
+cre_eco_peak,hold_slack_ns,0.00992
+cre_eco_peak,period_ns,0.952
+cre_eco_peak,power_mw,137.106
+cre_eco_peak,setup_slack_ns,0.035584
+cre_eco_peak,synth_cells,71780
+cre_eco_peak,timed_endpoints,54828
+cre_eco_peak,wire_length_um,891433
+cre_peak,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_peak,bench_pixels_per_lane_cycle,1
+cre_peak,bench_tile_latency_cycles,246
+cre_peak,cell_area_um2,12760.7
+cre_peak,core_area_um2,37353.4
+cre_peak,die_area_um2,39077.8
+cre_peak,excepted_endpoints,0
+cre_peak,exceptions,2
+cre_peak,hold_slack_ns,0.00992
+cre_peak,period_ns,1
+cre_peak,power_mw,132.802
+cre_peak,setup_slack_ns,0.06192
+cre_peak,synth_cells,71780
+cre_peak,timed_endpoints,54828
+cre_peak,wire_length_um,891432
