@@ -126,6 +126,8 @@ S5     ``54ecd2e``  L13          base PASS, release bars          +63.1       +9
 S5     ``54ecd2e``  E2 on L13    ECO PASS at 952 ps, release      +35.9       +9.9       pass
 S6     working      P2 on L13    1.1 base PASS, record            +61.9       +9.9       pass
 S7     working      P3 on E2     1.1 ECO PASS at 952 ps, record   +35.6       +9.9       pass
+S8     ``83e9c2b``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
+S8     ``83e9c2b``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -151,3 +153,9 @@ twelve runs, each with ``--record`` (``SIGNOFF PASS cre_peak: 29 passed``, ``SIG
 passed``; record N/A, since they wrote the rows). They took about 30 and 17 minutes. The own checks of both 1.1
 layouts (``make peak-checks``) passed, the floorplan check with the chain spread that the ECO allows.
 ``release_1_1.rst`` has the figures.
+
+S8 is the release 1.1 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``83e9c2b`` (75 minutes, 8 threads): it rebuilt release 1.0's layouts and both 1.1 layouts byte for byte as in P2
+and P3, both 1.1 configurations passed under the release bars with record and goals, and the own checks of both
+1.1 layouts, the four equivalence proofs of the ECO netlists and the read-back of both 1.1 revisions' views
+passed. A first attempt on the same commit stopped when the disk filled, before any verdict.

@@ -1,5 +1,23 @@
-Release 1.1 sign-off trials (runs S6 and S7)
-============================================
+Release 1.1 sign-off (runs S6 to S8)
+====================================
+
+Release 1.1 is commit ``83e9c2b``. Run S8 is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of it, with 8 threads. It
+ended with exit 0 after 75 minutes::
+
+    SIGNOFF PASS cre_peak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_eco_peak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    handoff-check-peak: PASS, both 1.1 revisions at every corner
+
+Every figure of S8 equals that of the trials below, and the record check held
+all 17 recorded figures of each configuration. Goals passed 4 of 4. The own
+checks of both 1.1 layouts passed (scan shift through 16 chains with 13,122
+flops in table order, clock tree, SLVT 6.50% and 6.51%, floorplan), and the
+ECO netlists' proofs against the patched RTL and against their 1.0 netlists
+passed. The layouts of S8 are byte for byte those of P2 and P3.
+
+Trials
+------
 
 Runs S6 and S7 signed off the two release 1.1 configurations from the working
 tree on top of commit ``a770ea5``, after ``make peak`` had built both layouts
