@@ -21,7 +21,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
-all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak doc-pictures
+all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak one-lane doc-pictures
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -83,6 +83,7 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
 include eco/peak.mk
+include one_lane/one_lane.mk
 include flow/pictures.mk
 
 # Tests
@@ -118,14 +119,15 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# make signoff signs off release 1.1: both revisions of the functional ECO, each followed by the project's own
-# checks, which run even where sign-off fails, then the equivalence proofs of both ECO netlists and the read-back
-# of both revisions' timing views. RELEASE=1.0 signs off release 1.0's two revisions the same way. SIGNOFF_FLAGS
-# passes options such as --record to the sign-off command.
-RELEASE ?= 1.1
+# make signoff signs off release 1.2: both revisions of release 1.1's functional ECO and the one-lane derivative,
+# each followed by the project's own checks, which run even where sign-off fails, then the equivalence proofs of
+# both ECO netlists and the read-back of both 1.1 revisions' timing views. RELEASE=1.1 signs off release 1.1 alone
+# and RELEASE=1.0 release 1.0's two revisions the same way. SIGNOFF_FLAGS passes options such as --release to the
+# sign-off command.
+RELEASE ?= 1.2
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff: signoff-$(RELEASE)
 
@@ -147,6 +149,14 @@ signoff-1.1: all
 	    $(MAKE) --no-print-directory peak-equiv-$$revision peak-kept-$$revision || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff-check-peak || status=1; \
+	exit $$status
+
+signoff-1.2: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	signoff run signoff/cre_one_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory one-lane-checks || status=1; \
+	$(MAKE) --no-print-directory one-lane-equiv || status=1; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one

@@ -167,5 +167,25 @@ foreach {group direction patterns} $port_groups {
         say [format "%s %s %.2f ps, %s to %s" $group $check $slack $from $to]
     }
 }
+# Find the worst setup and hold slack over every path, where asked for
+if {[info exists ::env(PORT_ALL)] && $::env(PORT_ALL)} {
+    foreach {check delay} {setup max hold min} {
+        set worst ""
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                               [get_full_name [get_property $path endpoint]]]
+            }
+        }
+        if {$worst eq ""} {
+            puts $report "slack all $check none"
+            continue
+        }
+        lassign $worst slack from to
+        puts $report [format "slack all %s %.2f %s %s" $check $slack $from $to]
+        say [format "all %s %.2f ps, %s to %s" $check $slack $from $to]
+    }
+}
 puts $report "end"
 close $report

@@ -1,0 +1,105 @@
+# Layout settings of the one-lane derivative
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set base_vt L
+set fast_vt SL
+set max_fast_vt_share 0.35
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDFL*}
+
+# Outline
+# Fixed from the derivative's first synthesis at one lane (59,511 cells): cell area A_c = 8,649.3 um2 and 18 macros
+# of 16.72 x 42.00 um, A_m = 12,640.3 um2. The core must hold (A_c + A_m) / 0.62 = 34,338.2 um2. With the die at 3:2
+# and the core 2.16 um inside it on every side, the die height H solves (1.5 H - 4.32)(H - 4.32) = 34,338.2, so
+# H = 154.903 um. The core is then rounded up to whole sites of 0.054 um and rows of 0.270 um (4,223 sites by 558
+# rows), which gives 61.97% utilization. The die adds the margin on each side (4,303 sites by 574 rows, ratio
+# 1.4993).
+set target_utilization 0.62
+set aspect_ratio 1.5
+set core_margin 2.16
+set core_width 228.042
+set core_height 150.660
+set die_width 232.362
+set die_height 154.980
+
+# Macro field
+set macro_master fakeram_256x64
+set macro_width 16.72
+set macro_height 42.00
+set field_pairs 3
+set field_rows 3
+set channel_width 14.04
+set macro_row_gap 0.48
+set macro_pair_gap 0.1
+# The field fills 84% of the core height, so the solver can't sit north of it alone. The west band holds the ingest
+# and Gram in its southern part, the square root north of them and the registers in its north-west corner. The
+# north band over the field takes the rest of the solver, and the east band the synthesis and output FIFOs.
+set west_band 52.0
+set west_front_height 90.0
+set register_corner_height 14.0
+set macro_halo 1.08
+
+# Unit regions as planned, no more than this density each
+set region_max_density 0.70
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set west_ports {px_*}
+set east_ports {res_* rec_*}
+set north_ports {s_axi_* clk clk_reg rst_n scan_*}
+set register_ports {s_axi_*}
+set clock_ports {clk clk_reg}
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 2.16}
+set strap_m6 {0.288 10.8}
+set strap_m7 {0.544 10.8}
+set strap_m8 {1.6 10.8}
+set strap_m9 {1.6 10.8}
+set macro_strap_m5 {0.12 2.16}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set power_only_layers {M8 M9}
+
+# Placement
+set place_density 0.68
+set tap_distance 25
+
+# Scan
+set scan_chains_core 15
+set scan_chains_register 1
+set scan_enable_max_fanout 40
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Timing
+set setup_target_ps -48
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Drive each macro clock pin (25 fF) with a BUFx12, which has about the delay of a leaf buffer with its flops. A BUFx4
+# took about 45 ps longer and left the macros the latest sinks of the tree.
+set clock_macro_buffer BUFx12_ASAP7_75t_L
+set clock_reg_alignment_ps 10
+set clock_insertion_limit_ps 380
+set clock_skew_limit_ps 60
+set hold_margin_ps 10
+
+# Routing
+set fill_cells {}
+foreach vt [list $base_vt $fast_vt] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
