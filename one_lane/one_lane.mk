@@ -132,3 +132,26 @@ one-lane-pictures: one-lane-gds
 	    PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/picture.tcl \
 	    >$(ONE_LANE_LAYOUT)/picture.log 2>&1 || { tail -n 20 $(ONE_LANE_LAYOUT)/picture.log; exit 1; }
 	@ls -l doc/images/layout_one_lane*.png
+
+# Show the floorplan check failing on a grown outline
+# The case keeps the ratio and grows the die, so the fixed outline must fail, and the pins, which no longer lie on
+# the die's edges, may fail too. The target fails if the check passes, or fails for another reason.
+ONE_LANE_BAD_OUTLINE = tests/cases/floorplan/grown_outline.sed
+ONE_LANE_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+                           --floorplan $(abspath $(ONE_LANE_LAYOUT))/floorplan.json $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+
+.PHONY: one-lane-outline-bad
+
+one-lane-outline-bad: one-lane-gds
+	@sed -f $(ONE_LANE_BAD_OUTLINE) $(ONE_LANE_LAYOUT)/final.def >$(ONE_LANE_LAYOUT)/bad_outline.def
+	@cmp -s $(ONE_LANE_LAYOUT)/bad_outline.def $(ONE_LANE_LAYOUT)/final.def && \
+	    { echo "one-lane-outline-bad: the case left the outline as it is"; exit 1; } || true
+	@cd $(ONE_LANE_SRC) && if $(ONE_LANE_CHECK_FLOORPLAN) --def $(abspath $(ONE_LANE_LAYOUT))/bad_outline.def \
+	    >$(abspath $(ONE_LANE_LAYOUT))/bad_outline.log; then \
+	    cat $(abspath $(ONE_LANE_LAYOUT))/bad_outline.log; echo "one-lane-outline-bad: the check passed a grown outline"; exit 1; fi
+	@grep '^FAIL' $(ONE_LANE_LAYOUT)/bad_outline.log
+	@grep -q '^FAIL fixed outline' $(ONE_LANE_LAYOUT)/bad_outline.log && \
+	    ! grep '^FAIL' $(ONE_LANE_LAYOUT)/bad_outline.log | grep -qv '^FAIL fixed outline\|^FAIL pin sides' || \
+	    { echo "one-lane-outline-bad: the check failed for another reason"; exit 1; }
+	@rm -f $(ONE_LANE_LAYOUT)/bad_outline.def
+	@echo "one-lane-outline-bad: the check failed as it should"

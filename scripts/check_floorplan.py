@@ -166,6 +166,9 @@ def main():
     aspect = float(settings['aspect_ratio'])
     check.result('outline', abs(width / height - aspect) <= 0.01 * aspect and width > height,
                  f'die {width:.3f} x {height:.3f} um, ratio {width / height:.4f}, planned {aspect} east-west')
+    fixed = float(settings['die_width']), float(settings['die_height'])
+    check.result('fixed outline', abs(width - fixed[0]) < 0.001 and abs(height - fixed[1]) < 0.001,
+                 f'die {width:.3f} x {height:.3f} um, fixed at {fixed[0]:.3f} x {fixed[1]:.3f} um in the settings')
     check.figure('die_width_um', f'{width:.3f}')
     check.figure('die_height_um', f'{height:.3f}')
 
