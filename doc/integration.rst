@@ -3,7 +3,9 @@ Integration notes
 
 The engine is delivered as one flat hard block, ``cre_top``, at ``LANES = 2``.
 You instantiate it 16 times on the chip, one for each sensor tap. This page
-lists what you need to place, clock, power and time it. Port and register
+lists what you need to place, clock, power and time it. From release 1.2 a
+one-lane derivative serves taps that deliver one pixel a cycle, and section
+*One-lane derivative* gives what differs for it. Port and register
 behaviour is in the interface document (*Computed-reference engine
 interface*).
 
@@ -139,3 +141,55 @@ The grid is fed from M9 pins over the whole block. Each SRAM counts as 2.5 mW
 in the static drop, which the block holds to 3% of the supply on each rail.
 The chip's own drop adds to the block's, so the top's share of the budget is
 3% less the block's measured figure.
+
+One-lane derivative
+-------------------
+
+The one-lane derivative (``cre_one_lane``) is ``cre_top`` at ``LANES = 1``,
+with revision 1.1's function at one lane. It has its own outline, floorplan and
+layout, and the two-lane block's databases do not change for it. Its port
+widths and zero bits are in the interface document (*Computed-reference engine
+interface*, section *One-lane derivative*).
+
+The derivative is laid out and closed at 952 ps (``clk_reg`` at 1,904 ps)
+from its first layout, so one routed database serves both speed grades and it
+has no timing ECO. Its views are written twice from that database, once at each
+grade's period, and ``make one-lane-handoff`` builds them:
+
+==============================================  ==============  =======
+Folder                                          Speed grade     Clock
+==============================================  ==============  =======
+``build/one_lane/cre/handoff/one_lane/``        1.05 GHz        952 ps
+``build/one_lane/cre/handoff/one_lane_1000/``   1.00 GHz        1000 ps
+==============================================  ==============  =======
+
+A chip built for the 1.05 GHz grade takes the views written at 952 ps, and a
+chip built for the 1.00 GHz grade those written at 1000 ps. Both folders hold
+the files listed in section *Views*, written from ``final.odb``,
+``4_route.spef`` and ``final.gds`` of ``build/one_lane/cre``. The layout,
+abstract, netlists and parasitics are the same in both, and only the SDC and
+the timing views differ (libraries ``cre_top_one_lane_ss`` to
+``cre_top_one_lane_ff`` at 952 ps, ``cre_top_one_lane_1000_ss`` to
+``cre_top_one_lane_1000_ff`` at 1000 ps).
+Every port budget is a share of the period and no minimum delay depends on it,
+so the sign-off at 952 ps covers the 1.00 GHz grade too.
+``make one-lane-grade`` shows it on the database. It times the netlist and
+extraction flat with the 1000 ps constraints, setup and hold at SS and FF for
+every port group, and fails on any negative slack. ``make one-lane-handoff-check`` reads
+the timing views of both folders back against flat timing, as section *Views*
+describes for the two-lane block.
+
+Both products carry the cell name ``cre_top``, though their libraries have
+names of their own. A chip that places both products must give one of them
+another cell name before it reads the views of both.
+
+The derivative's die is 232.362 x 154.980 um and its core 228.042 x 150.660 um,
+3:2 with the long side east-west. Its pins are on the same sides and layers as
+the two-lane block's: the pixel link (70 data pins) on the west edge, both
+streams on the east edge, and the register port, clocks, resets and scan ports
+on the north edge. The register port and the scan ports of the ``clk_reg``
+chain stand over the north-west corner, from the core's west edge to the macro
+field at x = 54.162 um. The clock pins are within 5 um of the middle of the
+north edge, and the ports of the 15 ``clk`` chains spread along the north edge
+from west to east in chain order. Clocks, resets, scan, timing budgets and
+power follow the sections above.

@@ -3,8 +3,9 @@ Computed-reference engine interface
 
 This is what you see at the ports and registers of ``cre_top``. Numeric
 formats, framing rules and the record layout are in the specification
-(*Computed-reference engine specification*). Widths assume ``LANES = 2``.
-This page describes revision 1.1, whose record carries the tile's peak
+(*Computed-reference engine specification*). Widths are those of the two-lane
+block (``LANES = 2``), and section *One-lane derivative* gives what changes at
+one lane. This page describes revision 1.1, whose record carries the tile's peak
 absolute residual in beat 0, bits ``[50:40]``. Release 1.0 gives zero in those
 bits, and every port, register and other bit is the same in both.
 
@@ -57,7 +58,7 @@ Port                   Dir   Width      Clock        Description
 
 A residual lane is 16 bits: ``[10:0]`` the signed residual, ``[11]``
 ``flag_pos``, ``[12]`` ``flag_neg``, ``[15:13]`` zero. At ``LANES = 1`` the
-upper lane is zero.
+upper lane (``res_tdata[31:16]``) is zero.
 
 Both streams follow AXI4-Stream: once ``tvalid`` is high, ``tdata`` and
 ``tlast`` hold until ``tready`` is high at a rising edge of ``clk``.
@@ -136,3 +137,33 @@ requires, so the first cycle of that reset accepts nothing. While ``rst_n`` is a
 ``px_ready``, ``res_tvalid`` and ``rec_tvalid`` are low. ``s_axi_aresetn``
 alone leaves the pixel link and both streams running, and the next tile to
 start uses the reset configuration.
+
+One-lane derivative
+-------------------
+
+The one-lane derivative (``cre_one_lane``, release 1.2) is ``cre_top`` at
+``LANES = 1``. Its function is revision 1.1's, so its record carries the peak
+absolute residual in beat 0 too. It has the ports, registers, protocols and
+reset behaviour described above, with these differences:
+
+==============================  =====================  ==========================
+Item                            Two lanes              One lane
+==============================  =====================  ==========================
+``px_data`` width               140                    70
+die ``d`` of a pixel            ``[(7l+d)*10 +: 10]``  ``px_data[d*10 +: 10]``
+pixels in a beat                2                      1
+beats in a line                 16                     32
+beats in a tile                 512                    1024
+``res_tdata[15:0]``             lane 0, even pixel     the beat's pixel
+``res_tdata[31:16]``            lane 1, odd pixel      zero
+``PARAMS``                      ``0x00000002``         ``0x00000001``
+==============================  =====================  ==========================
+
+Pixel ``x`` of a line is beat ``x`` of that line, so ``px_eol`` is on every
+32nd beat of a tile and ``res_tlast`` on the tile's 1024th residual beat.
+Residual beats leave in the order in which the pixels came in. The
+``res_tdata[31:16]`` pins stay in the block and are driven low on every beat.
+``ID`` reads ``0x43524531`` at both lane counts, so software reads ``PARAMS``
+to tell the products apart. The record, the registers' addresses and reset
+values, the framing rules and the cases of *Where requests meet* are the same
+as in the two-lane block.

@@ -9,6 +9,12 @@ specification that the RTL, the reference model (``model/``) and the testbench
 are written from. Ports and registers are listed in the interface document
 (*Computed-reference engine interface*).
 
+The engine is built as two products from the same RTL. The two-lane block
+(``LANES = 2``) takes two pixels a cycle. From release 1.2 the one-lane
+derivative (``cre_one_lane``, ``LANES = 1``) serves taps that deliver one pixel
+a cycle. Its function is revision 1.1's at one lane, and it has its own outline
+and layout.
+
 Sizes
 -----
 
@@ -72,7 +78,9 @@ The buffer stores rows of one pixel pair of each die (140 bits), 512 rows a
 tile. At ``LANES = 2`` a row is one beat. At ``LANES = 1`` two beats (even and
 odd pixel) are packed into one row. Row ``k`` of a tile has bit
 ``(7*l+d)*10 + b`` equal to bit ``b`` of lane ``l``, die ``d``, the same layout
-as ``px_data`` at two lanes.
+as ``px_data`` at two lanes. At one lane the ingest holds the even beat and
+writes the row with the odd one, so a row is written at most every second
+cycle.
 
 A slot is six macros, in two banks by row parity, three macros a bank. Row
 ``k`` is stored in bank ``k[0]`` at address ``k[8:1]``. The 140 bits are laid
@@ -283,6 +291,22 @@ the slot DRAINING, and the ingest stops at the next tile boundary. A READY slot
 starts DRAINING only when the record FIFO has room for its record, so a held
 ``rec_tready`` stops the residual stream at the next tile boundary too.
 
+At one lane a row holds two beats, and the read side differs in three ways:
+
+* A row is read at most every second cycle, and every second cycle while the
+  residual FIFO has room. The row's even pixel enters the lane in the cycle
+  that its data returns, and its odd pixel in the next cycle, so the lane
+  takes one pixel a cycle.
+* A row read takes two entries of residual FIFO credit, one for each beat, and
+  waits until two entries are free. While ``res_tready`` is low at most 16
+  rows are therefore read ahead of the port, and every beat in flight has an
+  entry.
+* The tile-start flag marks only the first beat of the tile's first row (pixel
+  0). The lane's next weight set, and the tile's energy, flagged count and
+  peak, start on that beat and not again on pixel 1. A tile whose only nonzero
+  residual is +1023 at pixel 0, for example, records an energy of 1,046,529, a
+  flagged count of 1 at the reset thresholds and a peak of 1023.
+
 Record
 ------
 
@@ -324,7 +348,9 @@ first edge at which its first residual is presented with ``res_tvalid`` high,
 with ``res_tready`` held high. It is at most 512 cycles, one tile period at two
 lanes, because slot ``n`` is written in period ``n``, solved in ``n + 1`` and
 read from ``n + 1`` plus the latency, and its read must end before tile
-``n + 3`` needs it.
+``n + 3`` needs it. At one lane a tile period is 1,024 cycles, and the same
+argument bounds the latency at 1,024 cycles. The bound doubles while the
+solve, which takes most of the latency, does not depend on the lane count.
 
 ==================================================  ======  ===============
 Step                                                Budget  Measured
@@ -343,12 +369,16 @@ tile_latency_cycles``) and the solver's unit test. The solve overlaps the
 snapshot transfer, so the 228 cycles count from the snapshot's first word to
 the weights.
 
-In steady state the residual stream carries one beat a cycle.
+Throughput is counted in pixels per lane and cycle, and must be at least 1.0
+at either lane count. In steady state the residual stream carries one beat a
+cycle, which meets it.
 
 Clocks and resets
 -----------------
 
-``clk`` runs the core at 1.000 GHz (base) or 1.050 GHz (ECO). ``clk_reg`` is
+``clk`` runs the core at 1.000 GHz (base) or 1.050 GHz (ECO). The one-lane
+derivative is closed at 1.050 GHz (952 ps) from its first layout, and its one
+database serves both speed grades. ``clk_reg`` is
 ``clk`` divided by two at the chip level, with its rising edges aligned to
 every second rising edge of ``clk``. The register port runs on ``clk_reg``.
 Every path between the two clocks is a timed path of one ``clk`` period. Both
@@ -416,9 +446,9 @@ Module                Job
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze from the synthesized area at 62%
-utilization of cells and macros over the core, at 3:2 with the long side
-east-west. The RTL was frozen at commit ``1530091``. Its synthesis gives
+The two-lane block's outline is fixed at RTL freeze from the synthesized area
+at 62% utilization of cells and macros over the core, at 3:2 with the long
+side east-west. The RTL was frozen at commit ``1530091``. Its synthesis gives
 71,418 cells (13,087 flops) with 10,503.9 um^2 of cell area, and the macros
 take 12,640.3 um^2, so the core needs (10,503.9 + 12,640.3) / 0.62 =
 37,329.4 um^2. With a 2.16 um margin on every side and the die at 3:2, the
@@ -450,6 +480,51 @@ No region is planned above 70% density. M5 and M7 run north-south, so M6 is
 the only horizontal signal layer over the field, and its power straps stay
 sparse there. Signals use M1 to M7, and M8 and M9 carry only power. The grid is
 fed from M9 pins, with M5 straps joining the macros' M4 supply pins.
+
+Floorplan of the one-lane derivative
+------------------------------------
+
+The derivative's outline is fixed by the same rule from its own first
+synthesis at one lane (run N1). That synthesis gives 59,511 cells, against
+50,000 planned, with 8,649.3 um^2 of cell area, and the macros take
+12,640.3 um^2, so the core needs (8,649.3 + 12,640.3) / 0.62 = 34,338.2 um^2.
+With the 2.16 um margin on every side and the die at 3:2, the die height ``H``
+solves (1.5 H - 4.32)(H - 4.32) = 34,338.2, which gives H = 154.903 um. The
+core is rounded up to whole sites and rows, 228.042 x 150.660 um (4,223 sites
+by 558 rows, 61.97% utilization), and the die is 232.362 x 154.980 um (4,303
+sites by 574 rows, ratio 1.4993). Placement of the first layout on this
+outline (run N2) gave 65,693 instances, against 64,000 planned. The outline is not yet a die-area goal in
+the derivative's limits. Until it joins them, the floorplan check fails a
+layout whose die differs from these figures.
+
+The macro field keeps the two-lane arrangement of six columns in facing pairs
+by three rows, flush with the south core edge. It spans x from 54.162 to
+196.918 um and y up to 129.120 um, 84% of the core height, so the band north
+of it is only 23.7 um tall and can't hold the whole solver. The field therefore
+stands between a west band of 52 um and an east band of 33.3 um, and the
+solver is split between the west band and the north band:
+
+==========================  ============  ============================  ===============================
+Region                      Size (um)     Units                         Reason
+==========================  ============  ============================  ===============================
+west band, southern part    52 x 90       ``u_ingest``, ``u_gram``      under the pixel link pins
+west band, middle           52 x 46.7     ``u_solver.u_rsqrt``          the part of the solver that the
+                                                                        north band can't hold
+north-west corner           52 x 14       ``u_regs``, ``u_status``      under the register port pins
+north band                  176.0 x 23.7  the rest of ``u_solver``      over the field, at the end of
+                                                                        the snapshot chain
+east band                   33.3 x 127.0  ``u_synth``                   beside the read channels, under
+                                                                        the stream pins
+channels                    14.1 x 127.0  slot ``s`` of ``u_buffer``    next to the macro pins
+==========================  ============  ============================  ===============================
+
+The register port's pins and the scan ports of the ``clk_reg`` chain stand
+over the north-west corner, from the core's west edge to the field. The
+regions are soft. Placement starts each unit's cells in its region and may move
+them out of it, and it reports the cell density of every region. No region is
+planned above 70% density. The channels, the power grid, the clock tree
+structure, the 16 scan chains and the layer use are the two-lane block's, on
+the derivative's outline.
 
 Clock tree
 ----------

@@ -58,11 +58,13 @@ one-lane-gds: $(ONE_LANE_SRC)/applied
 
 # Layout, checks and views of the derivative
 # The derivative's database serves both speed grades. Its views are written at the implementation period into
-# handoff/base, and at the 1.00 GHz grade's period into handoff/base_1000.
+# handoff/one_lane, and at the 1.00 GHz grade's period into handoff/one_lane_1000, each under a library name of its
+# own, so that no view of the derivative shares its library's name with a view of the two-lane block.
 ONE_LANE_LAYOUT = $(ONE_LANE_DIR)/cre
 ONE_LANE_GRADE_PERIOD := 1000
 
-$(eval $(call handoff_views,base_1000,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/4_route.spef,$(LAYOUT_DIR)/final.gds,$(ONE_LANE_GRADE_PERIOD)))
+$(eval $(call handoff_views,one_lane,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/4_route.spef,$(LAYOUT_DIR)/final.gds,$(ONE_LANE_PERIOD)))
+$(eval $(call handoff_views,one_lane_1000,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/4_route.spef,$(LAYOUT_DIR)/final.gds,$(ONE_LANE_GRADE_PERIOD)))
 
 .PHONY: one-lane one-lane-handoff one-lane-handoff-check one-lane-grade one-lane-grade-bad one-lane-checks \
         one-lane-equiv one-lane-early one-lane-ci one-lane-pictures
@@ -70,12 +72,12 @@ $(eval $(call handoff_views,base_1000,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/4_ro
 one-lane: one-lane-gds one-lane-handoff
 
 one-lane-handoff: $(ONE_LANE_SRC)/applied
-	@$(ONE_LANE_MAKE) handoff-base handoff-base_1000 HANDOFF_PERIOD=$(ONE_LANE_PERIOD)
+	@$(ONE_LANE_MAKE) handoff-one_lane handoff-one_lane_1000
 
 # Read-back of the views of both periods against flat timing
 one-lane-handoff-check: one-lane-handoff
 	@cd $(ONE_LANE_SRC) && status=0; \
-	for views in base base_1000; do \
+	for views in one_lane one_lane_1000; do \
 	    $(HANDOFF_CHECK) --views $(abspath $(ONE_LANE_LAYOUT))/handoff/$$views --corners $(HANDOFF_CORNERS) \
 	        --out $(abspath $(ONE_LANE_LAYOUT))/handoff/check/$$views || status=1; \
 	done; \
@@ -88,13 +90,13 @@ one-lane-handoff-check: one-lane-handoff
 GRADE_TIMING = $(PYTHON) scripts/grade_timing.py --sdc $(LAYOUT_SDC) --threads $(CHECK_THREADS)
 
 one-lane-grade: one-lane-handoff
-	@cd $(ONE_LANE_SRC) && $(GRADE_TIMING) --views $(abspath $(ONE_LANE_LAYOUT))/handoff/base_1000 \
+	@cd $(ONE_LANE_SRC) && $(GRADE_TIMING) --views $(abspath $(ONE_LANE_LAYOUT))/handoff/one_lane_1000 \
 	    --period $(ONE_LANE_GRADE_PERIOD) --out $(abspath $(ONE_LANE_LAYOUT))/grade_1000
 
 # Show the grade timing failing where the period leaves no room
 # At 600 ps the register paths of the core clock can't close, so setup must fail and the target fails if it passes.
 one-lane-grade-bad: one-lane-handoff
-	@cd $(ONE_LANE_SRC) && if $(GRADE_TIMING) --views $(abspath $(ONE_LANE_LAYOUT))/handoff/base_1000 --period 600 \
+	@cd $(ONE_LANE_SRC) && if $(GRADE_TIMING) --views $(abspath $(ONE_LANE_LAYOUT))/handoff/one_lane_1000 --period 600 \
 	    --corners ss --out $(abspath $(ONE_LANE_LAYOUT))/grade_bad >$(abspath $(ONE_LANE_LAYOUT))/grade_bad.log; then \
 	    cat $(abspath $(ONE_LANE_LAYOUT))/grade_bad.log; echo "one-lane-grade-bad: the check passed at 600 ps"; exit 1; fi
 	@grep -q '^FAIL ss all setup' $(ONE_LANE_LAYOUT)/grade_bad.log || \
