@@ -40,6 +40,11 @@ EQUIV_REF_RUN = $(SYNTH) ref --top cre_top -G LANES=$(LANES) $(foreach lib,$(EQU
                 $(foreach port,$(EQUIV_REMOVE),--remove-port $(port)) --findings $(EQUIV_DIR)/in/ref.findings \
                 -o $(EQUIV_DIR)/in/ref.v $(SYNTH_DIR)/rtl/*.sv >$(EQUIV_DIR)/ref.log 2>&1
 EQUIV_RUN = cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml >check.log 2>&1
+# A run that found a difference exits with this status, apart from one with no answer or a refused input
+EQUIV_DIFFERS := 1
+# Lines of a run's log with its verdict, and with each output that it found different
+EQUIV_VERDICT = grep -h 'Verdict:'
+EQUIV_DIFFERENT_OUTPUTS = grep -h 'Found difference for PO:'
 
 # Equivalence job from its template
 # Where the reference holds x (reads past the end of a slot array), the netlist may give any value there. Cells of a
