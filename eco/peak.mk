@@ -64,9 +64,10 @@ $(PEAK_PATCH): $(PEAK_SYNTH)/synth.v $(SYNTH_DIR)/synth.v scripts/eco_cones.py
 	    $(foreach lib,$(PEAK_LIBS),--lib $(lib)) --patch $@
 
 # Functional ECO on a routed database
-# Use: $(eval $(call peak_eco,NAME,START,DIR,SETUP_MARGIN)). START is the routed database without its extension.
-# Both revisions are repaired at the implementation period. The base keeps the slack that it had there, so its
-# setup margin is zero, and the timing ECO revision keeps the margin of its own round.
+# Use: $(eval $(call peak_eco,NAME,START,DIR,SETUP_MARGIN,CONFIG)). START is the routed database without its
+# extension, and CONFIG the revision's sign-off configuration. Both revisions are repaired at the implementation
+# period. The base keeps the slack that it had there, so its setup margin is zero, and the timing ECO revision keeps
+# the margin of its own round.
 PEAK_SCRIPTS := eco/peak.tcl flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl
 SCAN_ORDER ?= $(LAYOUT_DIR)/scan_order.txt
 PEAK_HOLD_MARGIN ?= 5
@@ -90,19 +91,49 @@ $(3)/8_peak.gds: $(3)/8_peak.odb scripts/gds_merge.py
 	klayout -zz -r scripts/gds_merge.py -rd def_file=$(3)/8_peak.def -rd gds_file=$$@ \
 	    -rd flow_home=$(FLOW_HOME) >$(3)/gds.log 2>&1 || { tail -n 20 $(3)/gds.log; exit 1; }
 	@tail -n 2 $(3)/gds.log
+
+# The frozen check of CONFIG lets the removed cells through by name, so its list must be the one that the ECO wrote
+.PHONY: peak-removed-$(1) peak-except-$(1)
+
+peak-removed-$(1): $(3)/8_peak.odb
+	@$(FROZEN_EXCEPT) --removed $(3)/removed.txt --config $(5)
+
+peak-except-$(1): $(3)/8_peak.odb
+	$(FROZEN_EXCEPT) --removed $(3)/removed.txt --config $(5) --write
 endef
 
 PEAK_BASE_DIR = $(PEAK_DIR)/base
 PEAK_ECO_DIR = $(PEAK_DIR)/eco
 
-$(eval $(call peak_eco,base,$(LAYOUT_DIR)/final,$(PEAK_BASE_DIR),0))
-$(eval $(call peak_eco,eco,$(ECO_DIR)/7_eco,$(PEAK_ECO_DIR),$(ECO_SETUP_MARGIN)))
+FROZEN_EXCEPT = $(PYTHON) scripts/frozen_except.py
 
-.PHONY: peak-base peak-eco peak
+$(eval $(call peak_eco,base,$(LAYOUT_DIR)/final,$(PEAK_BASE_DIR),0,signoff/cre_peak.toml))
+$(eval $(call peak_eco,eco,$(ECO_DIR)/7_eco,$(PEAK_ECO_DIR),$(ECO_SETUP_MARGIN),signoff/cre_eco_peak.toml))
 
-peak-base: $(PEAK_BASE_DIR)/8_peak.gds
-peak-eco: $(PEAK_ECO_DIR)/8_peak.gds
+.PHONY: peak-base peak-eco peak peak-except peak-removed-bad
+
+peak-base: $(PEAK_BASE_DIR)/8_peak.gds peak-removed-base
+peak-eco: $(PEAK_ECO_DIR)/8_peak.gds peak-removed-eco
 peak: peak-base peak-eco
+
+# Write the except lists of both configurations from the ECOs' lists
+peak-except: peak-except-base peak-except-eco
+
+# Show the list check failing on a changed list
+# The case puts a cell that the ECO kept in place of one that it removed, and drops another removed cell. The target
+# fails if the check passes or fails for another reason.
+peak-removed-bad: $(PEAK_BASE_DIR)/8_peak.odb
+	@sed -f tests/cases/peak_removed/changed_list.sed signoff/cre_peak.toml >$(PEAK_BASE_DIR)/removed_bad.toml
+	@if $(FROZEN_EXCEPT) --removed $(PEAK_BASE_DIR)/removed.txt --config $(PEAK_BASE_DIR)/removed_bad.toml \
+	    >$(PEAK_BASE_DIR)/removed_bad.log; then \
+	    cat $(PEAK_BASE_DIR)/removed_bad.log; echo "peak-removed-bad: the check passed a changed list"; exit 1; fi
+	@grep 'FAIL' $(PEAK_BASE_DIR)/removed_bad.log
+	@for line in 'FAIL removed but not listed: _083460_ rebuffer6624' 'FAIL listed but not removed: _083459_'; do \
+	    grep -q "$$line$$" $(PEAK_BASE_DIR)/removed_bad.log || { echo "peak-removed-bad: no '$$line'"; exit 1; }; \
+	done
+	@if [ $$(grep -c 'FAIL' $(PEAK_BASE_DIR)/removed_bad.log) -ne 2 ]; then \
+	    echo "peak-removed-bad: the check failed for another reason"; exit 1; fi
+	@echo "peak-removed-bad: the check failed as it should"
 
 # Tests of revision 1.1
 # The copy's read-side unit test, testbench and model test run as make test runs release 1.0's. The new testbench
@@ -128,9 +159,11 @@ test-peak: $(PEAK_SRC)/applied
 # Equivalence of each ECO netlist
 # peak-equiv-NAME proves the ECO netlist equal to the patched RTL. peak-kept-NAME proves it equal to the release
 # 1.0 netlist that the change started from, with the peak bits of the record taken off both, so that nothing
-# outside the change moved. The scan outputs come off both sides, and scan shift is held off.
+# outside the change moved. The scan outputs come off both sides, and scan shift is held off. PEAK_KEPT_NETLIST
+# puts another netlist in place of the ECO's.
 PEAK_CUT_BITS ?= rec_tdata[50:40]
 PEAK_KEPT_DIR ?= equiv_kept
+PEAK_KEPT_NETLIST ?=
 
 define peak_equiv
 .PHONY: peak-equiv-$(1) peak-kept-$(1)
@@ -141,9 +174,10 @@ peak-equiv-$(1): $(3)/8_peak.odb
 
 peak-kept-$(1): $(3)/8_peak.odb $(2)
 	@dir=$$$$(mkdir -p $(3)/$$(PEAK_KEPT_DIR) && realpath $(3)/$$(PEAK_KEPT_DIR)); rm -rf $$$$dir/in; mkdir -p $$$$dir/in; \
-	echo "equivalence: $(3)/8_peak.v against $(2) without $(PEAK_CUT_BITS)"; \
+	netlist=$$(or $$(PEAK_KEPT_NETLIST),$(3)/8_peak.v); \
+	echo "equivalence: $$$$netlist against $(2) without $(PEAK_CUT_BITS)"; \
 	$$(MAKE) --no-print-directory -s peak-reference EQUIV_DIR=$$$$dir EQUIV_REMOVE=scan_out || exit 1; \
-	for side in ref:$(2) netlist:$(3)/8_peak.v; do \
+	for side in ref:$(2) netlist:$$$$netlist; do \
 	    $$(PYTHON) scripts/remove_ports.py $$$${side#*:} $$$$dir/in/full.v --port scan_out >/dev/null && \
 	    $$(PYTHON) scripts/cut_output_bits.py $$$$dir/in/full.v $$$$dir/in/$$$${side%%:*}.v --bits '$(PEAK_CUT_BITS)' || exit 1; \
 	done; rm -f $$$$dir/in/full.v; \
@@ -152,16 +186,28 @@ peak-kept-$(1): $(3)/8_peak.odb $(2)
 	$$(MAKE) --no-print-directory -s peak-check EQUIV_DIR=$$$$dir
 endef
 
-# Show the kept-logic proof failing when the lowest peak bit is left in
+# Show the kept-logic proof failing on a kept gate changed
+# The case turns the gate in front of rec_tvalid's output buffer into its complement, so the ports differ from the
+# first cycle after reset. The target fails if the proof passes, or ends without a difference, such as at its time
+# limit.
+PEAK_KEPT_BAD = $(PEAK_BASE_DIR)/kept_bad.v
+
 .PHONY: peak-kept-bad
 peak-kept-bad: $(PEAK_BASE_DIR)/8_peak.odb
-	@if $(MAKE) --no-print-directory peak-kept-base PEAK_CUT_BITS='rec_tdata[50:41]' PEAK_KEPT_DIR=equiv_kept_bad \
+	@sed -f tests/cases/peak_kept/record_valid.sed $(PEAK_BASE_DIR)/8_peak.v >$(PEAK_KEPT_BAD)
+	@if cmp -s $(PEAK_BASE_DIR)/8_peak.v $(PEAK_KEPT_BAD); then \
+	    echo "peak-kept-bad: the case changed nothing in $(PEAK_BASE_DIR)/8_peak.v"; exit 1; fi
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory peak-kept-base PEAK_KEPT_NETLIST=$(PEAK_KEPT_BAD) PEAK_KEPT_DIR=equiv_kept_bad \
 	    >$(PEAK_BASE_DIR)/equiv_kept_bad.log 2>&1; then \
-	    echo "peak-kept-bad: the proof passed with rec_tdata[40] compared"; exit 1; fi
-	@if ! grep -q 'equivalence: FAIL' $(PEAK_BASE_DIR)/equiv_kept_bad.log; then \
+	    echo "peak-kept-bad: the proof passed with rec_tvalid inverted"; exit 1; fi; \
+	echo "peak-kept-bad: the proof ended after $$(( $$(date +%s) - start )) s"
+	@if ! grep -q 'equivalence: DIFFERENT' $(PEAK_BASE_DIR)/equiv_kept_bad.log; then \
 	    tail -n 5 $(PEAK_BASE_DIR)/equiv_kept_bad.log; echo "peak-kept-bad: the proof failed for another reason"; exit 1; fi
-	@grep -i 'verdict' $(PEAK_BASE_DIR)/equiv_kept_bad/check.log | tail -n 1 | cut -c1-200
-	@echo "peak-kept-bad: the proof fails with rec_tdata[40] compared, as it should"
+	@$(EQUIV_VERDICT) $(PEAK_BASE_DIR)/equiv_kept_bad/check.log | tail -n 1 | cut -c1-200
+	@$(EQUIV_DIFFERENT_OUTPUTS) $(PEAK_BASE_DIR)/equiv_kept_bad/check.log | grep -m 1 'rec_tvalid' || \
+	    { echo "peak-kept-bad: the difference is not at rec_tvalid"; exit 1; }
+	@echo "peak-kept-bad: the proof finds rec_tvalid inverted, as it should"
 
 # The job of a kept-logic proof takes the macro list from a reference of the release 1.0 RTL
 .PHONY: peak-reference peak-job peak-check
@@ -172,6 +218,7 @@ peak-job:
 	@$(EQUIV_JOB)
 peak-check:
 	@$(EQUIV_RUN); status=$$?; tail -n 5 $(EQUIV_DIR)/check.log; \
+	    if [ $$status -eq $(EQUIV_DIFFERS) ]; then echo "equivalence: DIFFERENT, log in $(EQUIV_DIR)"; fi; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), log in $(EQUIV_DIR)"; exit 1; fi; \
 	echo "equivalence: PASS"
 

@@ -814,6 +814,13 @@ foreach {kind cells} [list repair_added $added resized $resized vt_swapped $vt_s
     }
 }
 close $report
+
+# Write the names of the removed cells for the sign-off configurations
+set removed_out [open $out/removed.txt w]
+foreach name [lsort [lmap entry $removed { lindex $entry 0 }]] { puts $removed_out $name }
+close $removed_out
+
+# Show the worst paths
 report_checks -path_delay max -corner ss -format full_clock_expanded
 report_checks -path_delay min -corner ff -format full_clock_expanded
 

@@ -33,6 +33,8 @@ E2     as L10, base as L13       ECO 1       +32.3     0       +10.2       not r
 P1     72,707 cells, 13,109 fl.  peak ECO    -358.6    -3874   +10.2       not read  0      68.7%  242.028 x 161.460   60 s     8
 P2     71,780 cells, 13,122 fl.  peak ECO    +0.5      0       +10.2       not read  0      68.7%  242.028 x 161.460   60 s     7
 P3     as P2, base as E2         peak ECO    +32.1     0       +10.2       not read  0      68.7%  242.028 x 161.460   60 s     7
+P4     as P2                     peak ECO    +0.5      0       +10.2       not read  0      68.7%  242.028 x 161.460   45 s     4
+P5     as P3                     peak ECO    +32.1     0       +10.2       not read  0      68.7%  242.028 x 161.460   45 s     4
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
@@ -79,7 +81,8 @@ Records of the runs that decided something:
 * ``layout_post_route_hold.rst``: a hold repair after the detailed route closes the last hold miss of the
   sign-off (L12 to L13).
 * ``eco_peak.rst``: the functional ECO of release 1.1 on both revisions, and why the running peak is registered
-  (P1 to P3).
+  (P1 to P3), then its list of removed gates for the sign-off configurations and the kept-logic proof's bad case
+  (P4 and P5).
 * ``floorplan_channels.rst``: the solver cells in the read channels' upper halves, with their congestion and the
   read path's slack, cost nothing, so the floorplan stays (L13).
 

@@ -62,6 +62,8 @@ reason = "the register port takes whole words only, so byte strobes, protection 
 [frozen]
 start = "$build/cre/eco/7_eco.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+# The names in the except list are written by scripts/frozen_except.py from removed.txt, the list of cells that
+# the functional ECO took out, and make peak fails when they differ from it. Only the patterns are kept by hand.
 except = [
     "u_synth.beat_held*", "u_synth.beat_peak_held*", "u_synth.tile_peak*", "u_synth.record_peak*", "_083460_",
     "_083461_", "_083462_", "_083463_", "_083554_", "_083555_", "_083556_", "_083557_", "_083558_", "_083559_",
