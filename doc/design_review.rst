@@ -234,3 +234,92 @@ moved one register later.
        energy.
      - ``test=peak_stall`` (residual and record stream held in the last
        rows, long holds beyond the FIFO depth)
+
+Release 1.2: one-lane derivative
+--------------------------------
+
+The derivative's plan was reviewed against the requirements alone, and
+findings D1 to D4 came from that review. Rows L1 to L4 are further hazards of
+packing two beats into a row, found while writing the one-lane testbench. The
+RTL needed no change for any of them. Bench runs are those of the
+derivative's own copy of the testbench, at ``LANES = 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At one lane a row holds two beats. If a row is read against one free
+       residual FIFO entry, 16 row reads with ``res_tready`` low deliver 32
+       residuals into 16 entries. Without back-pressure, a row each cycle
+       gives two pixels a cycle to a lane that takes one.
+     - serious
+     - At one lane a row is read every second cycle, with a credit of two
+       entries a row.
+     - ``test=backpressure`` (``res_tready`` low for 64 cycles from a row's
+       second beat in mid-tile, random drops on both streams, every residual
+       once and equal to the model), ``test=workload`` (1.0 pixel per lane
+       cycle)
+   * - D2
+     - If the per-tile sums restart on a tile-start flag carried by a row,
+       they restart again on the row's second beat and lose pixel 0. A tile
+       with residual +1023 at pixel 0 and zero elsewhere would record energy
+       0, flagged count 0 and peak 0.
+     - moderate
+     - The flag marks the first beat of the tile only.
+     - ``test=peak`` and ``test=peak_stall`` (a tile whose only nonzero
+       residual is +1023 at pixel 0, recording energy 1,046,529, flagged
+       count 1 and peak 1023)
+   * - D3
+     - The plan's 7,400 um2 of cells is a third below the two-lane block,
+       while its own counts give a quarter, 7,850 to 8,400 um2, a core up to
+       34,000 um2 and a north band of 22 to 24 um.
+     - minor
+     - The plan gives the range, and the outline and bands are sized from
+       the derivative's first synthesis (8,649.3 um2, above the range).
+     - Outline derivation in the specification (run N1), region densities
+       at placement (runs N1 and N2) and the floorplan check
+   * - D4
+     - The 1.00 GHz grade takes the same database with 1.000 ns
+       constraints, but the SDC handed off for it would never be timed.
+     - minor
+     - The derivative's database is timed flat with the 1.000 ns
+       constraints, setup, hold and every port group at SS and FF, in
+       ``make signoff``.
+     - ``make one-lane-grade``, and ``make one-lane-grade-bad`` failing at
+       600 ps
+   * - L1
+     - A ``px_sot`` on the second beat of a packed row leaves half a row in
+       the ingest, which could pair with the new tile's first beat.
+     - serious
+     - The ingest packs by the beat's position in the tile, which a
+       ``px_sot`` resets.
+     - ``test=framing`` (``px_sot`` on beats 301 and 1, each followed by a
+       good tile checked against the model)
+   * - L2
+     - A tile abandoned on an odd or an even beat could leave a half row, or
+       an odd count, behind for the next tile.
+     - moderate
+     - The same position-based packing, and the next tile starts at row 0.
+     - ``test=framing`` (a misplaced ``px_eol`` on beats 201 and 200, a
+       missing one on beats 191 and 1023, each followed by a good tile)
+   * - L3
+     - Back-pressure while a row's second beat is on offer could drop or
+       repeat the held odd pixel.
+     - serious
+     - Rows are read only against two free entries, and the odd pixel is
+       held until it is sent.
+     - ``test=backpressure`` (drops on a row's second beat required, and the
+       64-cycle hold starts on one), ``test=peak_stall``
+   * - L4
+     - A core reset with half a row in the ingest could pair the leftover
+       even pixel with the first beat after the reset.
+     - moderate
+     - The reset clears the packing position.
+     - ``test=reset_core`` (reset phase chosen so that 317 beats are taken),
+       and the random power-up starts of ``reset_core``

@@ -157,3 +157,4 @@ one-lane-outline-bad: one-lane-gds
 	    { echo "one-lane-outline-bad: the check failed for another reason"; exit 1; }
 	@rm -f $(ONE_LANE_LAYOUT)/bad_outline.def
 	@echo "one-lane-outline-bad: the check failed as it should"
+include one_lane/tests.mk
