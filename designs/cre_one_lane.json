@@ -24,13 +24,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.952,
+      "target_ns": 0.952
     },
     {
       "port": "clk_reg",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.904,
+      "target_ns": 1.904
     }
   ],
   "reset": {

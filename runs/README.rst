@@ -35,6 +35,8 @@ P2     71,780 cells, 13,122 fl.  peak ECO    +0.5      0       +10.2       not r
 P3     as P2, base as E2         peak ECO    +32.1     0       +10.2       not read  0      68.7%  242.028 x 161.460   60 s     7
 P4     as P2                     peak ECO    +0.5      0       +10.2       not read  0      68.7%  242.028 x 161.460   45 s     4
 P5     as P3                     peak ECO    +32.1     0       +10.2       not read  0      68.7%  242.028 x 161.460   45 s     4
+N1     59,493 cells, 11,230 fl.  placement   +55.0     0       not timed   0                66.0%  232.362 x 154.980   73 s     8
+N2     as N1                     routing     +33.6     0       +9.8        0         0      67.6%  232.362 x 154.980   251 s    8
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
@@ -85,6 +87,8 @@ Records of the runs that decided something:
   (P4 and P5).
 * ``floorplan_channels.rst``: the solver cells in the read channels' upper halves, with their congestion and the
   read path's slack, cost nothing, so the floorplan stays (L13).
+* ``one_lane_layout.rst``: the one-lane derivative's first synthesis, its outline, the two floorplan trials at
+  placement and the first routed layout, which is kept (N1 to N2).
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 
