@@ -162,7 +162,22 @@ layouts (``make peak-checks``) passed, the floorplan check with the chain spread
 ``release_1_1.rst`` has the figures.
 
 S8 is the release 1.1 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+S9     working      N2           one lane PARTIAL, 19 of 19 run   +38.5       +9.8       pass
+S10    working      N2           one lane FAIL: power, ir         +38.5       +9.8       pass
+S11    working      N2           one lane PASS, record            +38.5       +9.8       pass
 ``83e9c2b`` (75 minutes, 8 threads): it rebuilt release 1.0's layouts and both 1.1 layouts byte for byte as in P2
 and P3, both 1.1 configurations passed under the release bars with record and goals, and the own checks of both
 1.1 layouts, the four equivalence proofs of the ECO netlists and the read-back of both 1.1 revisions' views
 passed. A first attempt on the same commit stopped when the disk filled, before any verdict.
+
+S9 to S11 are trial runs of the derivative's configuration (``signoff/cre_one_lane.toml``) on its first
+routed layout, from the working tree on top of commits ``1bb5897`` (S9) and ``00cc46b`` (S10, S11). S9 ran the
+layout, logic and timing checks alone, before the testbench ran at one lane, and passed every one
+(``runs/one_lane_layout.rst``). S10 was the first whole run, with ``--record``: its power check failed because
+the design file still gave the workload the two-lane base's clock of 1 ns while the derivative is signed off at
+0.952 ns, so the static drop had no power to work from (``fail period/clk: the workload ... runs clk at 1 ns,
+and the mode func signs it off at 0.952 ns``). With the design file's clocks at 0.952 and 1.904 ns, S11 passed
+every check (``SIGNOFF PASS cre_one_lane: 28 passed``; record N/A, since it wrote the rows), with 125.1 mW on
+the workload at TT and 0.76% of static drop. Its mutant draw caught 30 of 30 and 19 of 20 control mutants; the
+survivor is release 1.0's ``snap_valid && snap_first``, answered in the test plan. S10 and S11 took about 22 and
+31 minutes, the second beside a CI run.

@@ -44,6 +44,21 @@ cre_eco_peak,setup_slack_ns,0.035584
 cre_eco_peak,synth_cells,71780
 cre_eco_peak,timed_endpoints,54828
 cre_eco_peak,wire_length_um,891433
+cre_one_lane,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_one_lane,bench_pixels_per_lane_cycle,1
+cre_one_lane,bench_tile_latency_cycles,246
+cre_one_lane,cell_area_um2,10423.1
+cre_one_lane,core_area_um2,34356.8
+cre_one_lane,die_area_um2,36011.5
+cre_one_lane,excepted_endpoints,0
+cre_one_lane,exceptions,2
+cre_one_lane,hold_slack_ns,0.009798
+cre_one_lane,period_ns,0.952
+cre_one_lane,power_mw,125.093
+cre_one_lane,setup_slack_ns,0.038515
+cre_one_lane,synth_cells,59493
+cre_one_lane,timed_endpoints,47234
+cre_one_lane,wire_length_um,665291
 cre_peak,bench_halfrate_pixels_per_lane_cycle,0.5111
 cre_peak,bench_pixels_per_lane_cycle,1
 cre_peak,bench_tile_latency_cycles,246
