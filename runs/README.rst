@@ -89,6 +89,8 @@ Records of the runs that decided something:
   read path's slack, cost nothing, so the floorplan stays (L13).
 * ``one_lane_layout.rst``: the one-lane derivative's first synthesis, its outline, the two floorplan trials at
   placement and the first routed layout, which is kept (N1 to N2).
+* ``one_lane_readback.rst``: why the derivative's timing views read up to 9 ps less setup slack than the
+  read-back's flat timing on two port groups (probe R1 on the layout of S13).
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 
