@@ -137,6 +137,13 @@ S6     working      P2 on L13    1.1 base PASS, record            +61.9       +9
 S7     working      P3 on E2     1.1 ECO PASS at 952 ps, record   +35.6       +9.9       pass
 S8     ``83e9c2b``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
 S8     ``83e9c2b``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
+S9     working      N2           one lane PARTIAL, 19 of 19 run   +38.5       +9.8       pass
+S10    working      N2           one lane FAIL: power, ir         +38.5       +9.8       pass
+S11    working      N2           one lane PASS, record            +38.5       +9.8       pass
+S12    ``7813608``  as S13       lost: machine replaced           not read    not read   not read
+S13    ``d0373e6``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
+S13    ``d0373e6``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
+S13    ``d0373e6``  N2           one lane PASS, release bars      +38.5       +9.8       pass, OPEN
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -164,9 +171,6 @@ layouts (``make peak-checks``) passed, the floorplan check with the chain spread
 ``release_1_1.rst`` has the figures.
 
 S8 is the release 1.1 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-S9     working      N2           one lane PARTIAL, 19 of 19 run   +38.5       +9.8       pass
-S10    working      N2           one lane FAIL: power, ir         +38.5       +9.8       pass
-S11    working      N2           one lane PASS, record            +38.5       +9.8       pass
 ``83e9c2b`` (75 minutes, 8 threads): it rebuilt release 1.0's layouts and both 1.1 layouts byte for byte as in P2
 and P3, both 1.1 configurations passed under the release bars with record and goals, and the own checks of both
 1.1 layouts, the four equivalence proofs of the ECO netlists and the read-back of both 1.1 revisions' views
@@ -183,3 +187,15 @@ every check (``SIGNOFF PASS cre_one_lane: 28 passed``; record N/A, since it wrot
 the workload at TT and 0.76% of static drop. Its mutant draw caught 30 of 30 and 19 of 20 control mutants; the
 survivor is release 1.0's ``snap_valid && snap_first``, answered in the test plan. S10 and S11 took about 22 and
 31 minutes, the second beside a CI run.
+
+S12 was the first release 1.2 run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``7813608``. Its machine was replaced while it ran: only ``SIGNOFF PASS cre_peak: 30 passed`` had been read from
+its log, and its other verdicts and its folder were lost.
+
+S13 is the release 1.2 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``d0373e6`` with 8 threads (110 minutes). It rebuilt release 1.0's and 1.1's netlists, DEFs and GDS byte for byte
+as commit ``85a3d45`` (release 1.1 with its records) does, and the derivative's layout byte for byte as N2. All three configurations passed
+under the release bars (``SIGNOFF PASS cre_peak: 30 passed``, ``SIGNOFF PASS cre_eco_peak: 30 passed``,
+``SIGNOFF PASS cre_one_lane: 29 passed``), and every own check passed on the three layouts but the read-back of
+the derivative's views, which stands open under its pending row (``OPEN one_lane_handoff_check``).
+``release_1_2.rst`` has the figures and hashes.
