@@ -70,6 +70,14 @@ at 952 ps, the sign-off's slack check passes, and the grade timing at 1,000 ps
 passes with the static timing tool. The delay calculators of the static timing
 tool alone spread over 13 ps on this path.
 
+A fourth step swapped ``rebuffer7688`` for a ``BUFx6f`` in both timers'
+sessions (``replace_cell``), with the same extraction and no placement or
+routing change, and timed again from ``rec_tready``. The worst path then moves
+to the sibling net of ``rebuffer9980`` (a ``BUFx5``), and the two timers give it
+56.02 ps (static timing tool) and 55.73 ps (layout tool's timer), 0.3 ps apart.
+So the gap on this port group lies in that one net's stage. The swap is an
+estimate on unchanged wires and was not made in the layout.
+
 What was not done
 -----------------
 
@@ -77,7 +85,8 @@ The tolerance of the read-back was not changed, and the read-back still
 compares against the static timing tool's default calculator, so the item
 stays open in ``signoff/pending`` under ``one_lane_handoff_check``. No repair
 of the ``rebuffer7688`` net (a stronger driver or a split of its 19 loads) was
-tried, since release 1.2's layout is signed off as it stands; such a repair
-would shorten the slow stage in both timers and may bring the two within the
-tolerance. Which of the delay calculators is closest to a circuit simulation of
+made in the layout, since release 1.2's layout is signed off as it stands; the
+fourth step suggests that such a repair would bring ``stream_tready`` within
+the tolerance. The ``s_axi_in`` item (6.12 ps at SS, 6.24 ps between the two
+flat timers) was not traced to a stage. Which of the delay calculators is closest to a circuit simulation of
 the stage was not measured.
