@@ -493,9 +493,18 @@ solves (1.5 H - 4.32)(H - 4.32) = 34,338.2, which gives H = 154.903 um. The
 core is rounded up to whole sites and rows, 228.042 x 150.660 um (4,223 sites
 by 558 rows, 61.97% utilization), and the die is 232.362 x 154.980 um (4,303
 sites by 574 rows, ratio 1.4993). Placement of the first layout on this
-outline (run N2) gave 65,693 instances, against 64,000 planned. The outline is not yet a die-area goal in
-the derivative's limits. Until it joins them, the floorplan check fails a
-layout whose die differs from these figures.
+outline (run N2) gave 65,693 instances, against 64,000 planned. The derivative's
+limits hold the outline as a die-area goal of 36,004 to 36,019 um^2, and the
+floorplan check fails a layout whose die differs from these figures.
+
+The plan's estimate for the derivative (50,000 synthesized and 64,000 placed
+cells) scaled the block with its lanes. The derivative's first synthesis gives
+59,493 cells without the macros (59,511 with them), and its layout at sign-off
+70,692 logic cells (run S13), so these are its sizes. Only the per-lane
+datapaths shrink with the lanes: the ingest, the Gram unit's products and the
+residual and energy terms. The solver, the Gram and tile accumulators, the
+record path, the register file and the control keep their two-lane size,
+because they serve one tile at a time whatever the lane count.
 
 The macro field keeps the two-lane arrangement of six columns in facing pairs
 by three rows, flush with the south core edge. It spans x from 54.162 to

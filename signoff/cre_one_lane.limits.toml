@@ -89,3 +89,9 @@ min = 1.0
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 1024
+
+# Outline fixed from the derivative's own synthesis: 62% utilization, 3:2, die 232.362 x 154.980 um
+[[goal]]
+figure = "die_area_um2"
+min = 36004
+max = 36019
