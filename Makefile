@@ -5,6 +5,7 @@ LANES ?= 2
 PERIOD ?= 952
 THREADS ?= 8
 PYTHON ?= python3
+RELEASE ?= 1.3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -21,7 +22,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
-all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak one-lane doc-pictures
+all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak fast handoff-fast one-lane doc-pictures
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -83,6 +84,8 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
 include eco/peak.mk
+include eco/fast.mk
+include eco/readback.mk
 include one_lane/one_lane.mk
 include flow/pictures.mk
 
@@ -119,15 +122,12 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# make signoff signs off release 1.2: both revisions of release 1.1's functional ECO and the one-lane derivative,
-# each followed by the project's own checks, which run even where sign-off fails, then the equivalence proofs of
-# both ECO netlists and the read-back of both 1.1 revisions' timing views. RELEASE=1.1 signs off release 1.1 alone
-# and RELEASE=1.0 release 1.0's two revisions the same way. SIGNOFF_FLAGS passes options such as --release to the
-# sign-off command.
-RELEASE ?= 1.2
-SIGNOFF_FLAGS ?=
-
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+# make signoff signs off release 1.3: both revisions of release 1.1's functional ECO, the 1.10 GHz grade and the
+# one-lane derivative, each followed by the project's own checks, which run even where sign-off fails, then the
+# equivalence proofs of every ECO netlist and the read-back of the timing views. RELEASE=1.2 signs off release 1.2,
+# with the derivative's routed layout before its read-back round, RELEASE=1.1 release 1.1 alone, and RELEASE=1.0
+# release 1.0's two revisions. SIGNOFF_FLAGS passes options such as --release to the sign-off command.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-one-lane
 
 signoff: signoff-$(RELEASE)
 
@@ -151,12 +151,30 @@ signoff-1.1: all
 	$(MAKE) --no-print-directory handoff-check-peak || status=1; \
 	exit $$status
 
+# The derivative's layout of the release
+ONE_LANE_SIGNOFF_VARS = $(if $(filter 1.2,$(RELEASE)),-D layout=$(ONE_LANE_LAYOUT)/final)
+
+signoff-one-lane: all
+	@status=0; \
+	signoff run signoff/cre_one_lane.toml $(ONE_LANE_SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory one-lane-checks || status=1; \
+	$(MAKE) --no-print-directory one-lane-equiv || status=1; \
+	exit $$status
+
 signoff-1.2: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	signoff run signoff/cre_one_lane.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory one-lane-checks || status=1; \
-	$(MAKE) --no-print-directory one-lane-equiv || status=1; \
+	$(MAKE) --no-print-directory signoff-one-lane || status=1; \
+	exit $$status
+
+signoff-1.3: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	signoff run signoff/cre_fast.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	for check in fast-checks fast-equiv fast-kept; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-one-lane || status=1; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one

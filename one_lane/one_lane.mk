@@ -63,13 +63,38 @@ one-lane-gds: $(ONE_LANE_SRC)/applied
 ONE_LANE_LAYOUT = $(ONE_LANE_DIR)/cre
 ONE_LANE_GRADE_PERIOD := 1000
 
-$(eval $(call handoff_views,one_lane,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/4_route.spef,$(LAYOUT_DIR)/final.gds,$(ONE_LANE_PERIOD)))
-$(eval $(call handoff_views,one_lane_1000,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/4_route.spef,$(LAYOUT_DIR)/final.gds,$(ONE_LANE_GRADE_PERIOD)))
+# Layout of each release
+# Release 1.3 takes the layout of the read-back round (eco/readback.mk), and release 1.2 the routed layout as it was
+# signed off. STAGE names the layout within the layout folder, and CHECKS the folder of its own checks there.
+ifeq ($(RELEASE),1.2)
+ONE_LANE_STAGE = final
+ONE_LANE_SPEF = 4_route.spef
+ONE_LANE_CHECKS = checks
+ONE_LANE_FINAL_TARGET = gds
+ONE_LANE_EQUIV_TARGET = equiv-route
+else
+ONE_LANE_STAGE = eco/9_readback
+ONE_LANE_SPEF = eco/9_readback.spef
+ONE_LANE_CHECKS = eco/checks
+ONE_LANE_FINAL_TARGET = readback
+ONE_LANE_EQUIV_TARGET = readback-equiv
+endif
 
-.PHONY: one-lane one-lane-handoff one-lane-handoff-check one-lane-grade one-lane-grade-bad one-lane-checks \
-        one-lane-equiv one-lane-early one-lane-ci one-lane-pictures
+$(eval $(call handoff_views,one_lane,$(LAYOUT_DIR)/$(ONE_LANE_STAGE).odb,$(LAYOUT_DIR)/$(ONE_LANE_SPEF),\
+    $(LAYOUT_DIR)/$(ONE_LANE_STAGE).gds,$(ONE_LANE_PERIOD)))
+$(eval $(call handoff_views,one_lane_1000,$(LAYOUT_DIR)/$(ONE_LANE_STAGE).odb,$(LAYOUT_DIR)/$(ONE_LANE_SPEF),\
+    $(LAYOUT_DIR)/$(ONE_LANE_STAGE).gds,$(ONE_LANE_GRADE_PERIOD)))
 
-one-lane: one-lane-gds one-lane-handoff
+.PHONY: one-lane one-lane-final one-lane-readback one-lane-handoff one-lane-handoff-check one-lane-grade \
+        one-lane-grade-bad one-lane-checks one-lane-equiv one-lane-early one-lane-ci one-lane-pictures
+
+one-lane: one-lane-final one-lane-handoff
+
+one-lane-final: $(ONE_LANE_SRC)/applied
+	@$(ONE_LANE_MAKE) $(ONE_LANE_FINAL_TARGET)
+
+one-lane-readback: $(ONE_LANE_SRC)/applied
+	@$(ONE_LANE_MAKE) readback
 
 one-lane-handoff: $(ONE_LANE_SRC)/applied
 	@$(ONE_LANE_MAKE) handoff-one_lane handoff-one_lane_1000
@@ -109,9 +134,10 @@ one-lane-grade-bad: one-lane-handoff
 # fails, so that the row is taken out.
 ONE_LANE_READBACK_KEY := one_lane_handoff_check
 
-one-lane-checks: one-lane-gds
+one-lane-checks: one-lane-final
 	@status=0; \
-	$(ONE_LANE_MAKE) checks || status=1; \
+	$(ONE_LANE_MAKE) checks CHECK_DEF=$(abspath $(ONE_LANE_LAYOUT))/$(ONE_LANE_STAGE).def \
+	    CHECKS_DIR=$(abspath $(ONE_LANE_LAYOUT))/$(ONE_LANE_CHECKS) || status=1; \
 	listed=$$(awk -v key=$(ONE_LANE_READBACK_KEY) '$$1 == key { found = 1 } END { print found + 0 }' $(PENDING) 2>/dev/null); \
 	if $(MAKE) --no-print-directory one-lane-handoff-check; then \
 	    if [ "$$listed" = 1 ]; then echo "FAIL $(ONE_LANE_READBACK_KEY): passes but is listed in $(PENDING)"; status=1; fi; \
@@ -122,9 +148,9 @@ one-lane-checks: one-lane-gds
 	if [ $$status -ne 0 ]; then echo "one-lane-checks: FAIL"; exit 1; fi; \
 	echo "one-lane-checks: PASS"
 
-# Equivalence of the routed netlist with the derivative's RTL
-one-lane-equiv: one-lane-gds
-	@$(ONE_LANE_MAKE) equiv-route
+# Equivalence of the release's netlist with the derivative's RTL
+one-lane-equiv: one-lane-final
+	@$(ONE_LANE_MAKE) $(ONE_LANE_EQUIV_TARGET)
 
 # Constraints and taps on the placed database
 one-lane-early: one-lane-place

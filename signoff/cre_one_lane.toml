@@ -3,11 +3,16 @@ design = "designs/cre_one_lane.json"
 name = "cre_one_lane"
 patience = 3
 
-# Release 1.2: revision 1.1 at one lane, implemented from its own synthesis at the implementation period
+# Layout of the release
+# Release 1.3 signs off the layout of the read-back round. Release 1.2's routed layout is build/one_lane/cre/final.
+[vars]
+layout = "build/one_lane/cre/eco/9_readback"
+
+# Revision 1.1 at one lane, implemented from its own synthesis at the implementation period
 [files]
 synth = "build/one_lane/cre/synth.v"
-def = "build/one_lane/cre/final.def"
-gds = "build/one_lane/cre/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -40,3 +45,9 @@ reason = "bits that the interface document defines as zero (the second lane's ha
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
 reason = "the register port takes whole words only, so byte strobes, protection and the byte address bits are ignored, as the interface document says"
+
+# The read-back round starts from the routed layout of release 1.2
+[frozen]
+start = "build/one_lane/cre/final.def"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "The round only gives slow nets stronger drivers. The logic, pins, pin order, outline and clock tree stay as in release 1.2's layout, and every other cell keeps its place."
