@@ -193,7 +193,9 @@ puts "eco: the round changed [expr {[dict size $added] + [dict size $resized] + 
 
 # Legalize the touched cells alone
 # Resized cells go back to their base places first. One that no longer fits there takes the fast threshold of its
-# base size in its place, and the others are legalized again.
+# base size in its place, and the others are legalized again. A round may name resized cells in may_move, which
+# keep their new size wherever the legalizer puts them.
+if {![info exists may_move]} { set may_move {} }
 set movers [dict merge $added $resized $moved]
 dict for {name inst} [dict merge $resized $moved] {
     $inst setOrient [lindex [dict get $start $name] 3]
@@ -217,8 +219,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
             dict set displaced $name $inst
         }
     }
-    if {$pass == 3 || ![dict size [dict remove $displaced {*}[dict keys $moved]]]} break
-    dict for {name inst} [dict remove $displaced {*}[dict keys $moved]] {
+    set reverting [dict remove $displaced {*}[dict keys $moved] {*}$may_move]
+    if {$pass == 3 || ![dict size $reverting]} break
+    dict for {name inst} $reverting {
         set old [lindex [dict get $start $name] 0]
         set fast [regsub {_ASAP7_75t_\w+$} $old _ASAP7_75t_$fast_vt]
         $inst swapMaster [$db findMaster $fast]

@@ -131,18 +131,21 @@ one-lane-grade-bad: one-lane-handoff
 
 # The project's own checks on the derivative's layout
 # The read-back of the views may stand open under its key in the pending list, and a listed key whose check passes
-# fails, so that the row is taken out.
+# fails, so that the row is taken out. Release 1.2 was signed off with the read-back open under that row, which
+# release 1.3's read-back round closed, so RELEASE=1.2 takes the row as listed.
 ONE_LANE_READBACK_KEY := one_lane_handoff_check
+ONE_LANE_READBACK_LISTED = $(if $(filter 1.2,$(RELEASE)),echo 1,\
+    awk -v key=$(ONE_LANE_READBACK_KEY) '$$1 == key { found = 1 } END { print found + 0 }' $(PENDING) 2>/dev/null)
 
 one-lane-checks: one-lane-final
 	@status=0; \
 	$(ONE_LANE_MAKE) checks CHECK_DEF=$(abspath $(ONE_LANE_LAYOUT))/$(ONE_LANE_STAGE).def \
 	    CHECKS_DIR=$(abspath $(ONE_LANE_LAYOUT))/$(ONE_LANE_CHECKS) || status=1; \
-	listed=$$(awk -v key=$(ONE_LANE_READBACK_KEY) '$$1 == key { found = 1 } END { print found + 0 }' $(PENDING) 2>/dev/null); \
+	listed=$$($(ONE_LANE_READBACK_LISTED)); \
 	if $(MAKE) --no-print-directory one-lane-handoff-check; then \
 	    if [ "$$listed" = 1 ]; then echo "FAIL $(ONE_LANE_READBACK_KEY): passes but is listed in $(PENDING)"; status=1; fi; \
 	elif [ "$$listed" = 1 ]; then \
-	    echo "OPEN $(ONE_LANE_READBACK_KEY): listed in $(PENDING)"; \
+	    echo "OPEN $(ONE_LANE_READBACK_KEY): listed in $(if $(filter 1.2,$(RELEASE)),release 1.2's pending list,$(PENDING))"; \
 	else status=1; fi; \
 	$(MAKE) --no-print-directory one-lane-grade || status=1; \
 	if [ $$status -ne 0 ]; then echo "one-lane-checks: FAIL"; exit 1; fi; \

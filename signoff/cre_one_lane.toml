@@ -50,4 +50,5 @@ reason = "the register port takes whole words only, so byte strobes, protection 
 [frozen]
 start = "build/one_lane/cre/final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "The round only gives slow nets stronger drivers. The logic, pins, pin order, outline and clock tree stay as in release 1.2's layout, and every other cell keeps its place."
+except = ["_066352_"]
+reason = "The round only gives two slow stages stronger drivers. The logic, pins, pin order, outline and clock tree stay as in release 1.2's layout. The NAND2x2 that takes the place of _066352_ is one site wider than the room there, so it moves to the next row; every other cell keeps its place."
