@@ -44,6 +44,21 @@ cre_eco_peak,setup_slack_ns,0.035584
 cre_eco_peak,synth_cells,71780
 cre_eco_peak,timed_endpoints,54828
 cre_eco_peak,wire_length_um,891433
+cre_fast,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_fast,bench_pixels_per_lane_cycle,1
+cre_fast,bench_tile_latency_cycles,246
+cre_fast,cell_area_um2,12763.2
+cre_fast,core_area_um2,37353.4
+cre_fast,die_area_um2,39077.8
+cre_fast,excepted_endpoints,0
+cre_fast,exceptions,2
+cre_fast,hold_slack_ns,0.00992
+cre_fast,period_ns,0.909
+cre_fast,power_mw,141.256
+cre_fast,setup_slack_ns,0.013679
+cre_fast,synth_cells,71780
+cre_fast,timed_endpoints,54828
+cre_fast,wire_length_um,891459
 cre_one_lane,bench_halfrate_pixels_per_lane_cycle,0.5111
 cre_one_lane,bench_pixels_per_lane_cycle,1
 cre_one_lane,bench_tile_latency_cycles,246
