@@ -12,7 +12,7 @@ interface*).
 Views
 -----
 
-The block ships in two speed grades, and release 1.1 adds one field to the
+The block ships in three speed grades, and release 1.1 adds one field to the
 record stream: the tile's peak absolute residual in bits ``[50:40]`` of record
 beat 0, where release 1.0 gives zero (*Computed-reference engine
 specification*, section *Record*). Pins, outline, clock tree and abstract are
@@ -24,9 +24,12 @@ A chip built for the 1.00 GHz speed grade takes the base revision, and a chip
 built for the 1.05 GHz speed grade takes the ECO revision, which differs from
 the base only by the sizing, threshold swaps and buffers of the timing ECO.
 Release 1.1 of each grade is that grade's release 1.0 database with the
-functional ECO on it (``eco/peak.tcl``). ``make handoff handoff-peak`` builds
-the views of all four from the committed files, each into a folder of its
-own:
+functional ECO on it (``eco/peak.tcl``). A chip built for the 1.10 GHz speed
+grade (release 1.3) takes the fast revision, which is release 1.1's ECO
+revision after a second timing ECO round at 909 ps (``eco/round2.tcl``), with
+the same function, pins, outline and clock tree. ``make handoff handoff-peak
+handoff-fast`` builds the views of all five from the committed files, each
+into a folder of its own:
 
 =================================  ============  =======  ==========================================
 Folder                             Revision      Clock    Built from
@@ -39,7 +42,17 @@ Folder                             Revision      Clock    Built from
                                                           ``8_peak.spef``, ``8_peak.gds``
 ``build/cre/handoff/peak_eco/``    1.1 ECO       952 ps   ``build/peak/eco/8_peak.odb``,
                                                           ``8_peak.spef``, ``8_peak.gds``
+``build/cre/handoff/fast/``        1.3 fast      909 ps   ``build/fast/9_round2.odb``,
+                                                          ``9_round2.spef``, ``9_round2.gds``
 =================================  ============  =======  ==========================================
+
+=========  ===============================  ========================
+Grade      Database                         Sign-off configuration
+=========  ===============================  ========================
+1.00 GHz   1.1 base, ``peak/base/8_peak``   ``cre_peak``
+1.05 GHz   1.1 ECO, ``peak/eco/8_peak``     ``cre_eco_peak``
+1.10 GHz   1.3 fast, ``fast/9_round2``      ``cre_fast``
+=========  ===============================  ========================
 
 Each folder holds the same files, written from that revision's routed database
 and its own extraction:
@@ -122,13 +135,13 @@ The block meets the budgets below at the slow corner with 5% on-chip variation
 and the specification's uncertainties. They count from the mean clock arrival
 at the block's registers.
 
-============================  ====================  ===============================
-Interface                     Share of period       Left to the top (1.05 GHz)
-============================  ====================  ===============================
-pixel link inputs             40% inside            60% (571 ps)
-residual and record streams   45% inside            55% (524 ps)
-register port                 55% of ``clk_reg``    45% (857 ps)
-============================  ====================  ===============================
+============================  ====================  ==========================  ==========================
+Interface                     Share of period       Left to the top (1.05 GHz)  Left to the top (1.10 GHz)
+============================  ====================  ==========================  ==========================
+pixel link inputs             40% inside            60% (571 ps)                60% (545 ps)
+residual and record streams   45% inside            55% (524 ps)                55% (500 ps)
+register port                 55% of ``clk_reg``    45% (857 ps)                45% (818 ps)
+============================  ====================  ==========================  ==========================
 
 Every output comes from a register. Every input is registered at the edge of
 the block, except that ``px_valid`` and ``px_sot`` also reach the next value
@@ -152,9 +165,12 @@ widths and zero bits are in the interface document (*Computed-reference engine
 interface*, section *One-lane derivative*).
 
 The derivative is laid out and closed at 952 ps (``clk_reg`` at 1,904 ps)
-from its first layout, so one routed database serves both speed grades and it
-has no timing ECO. Its views are written twice from that database, once at each
-grade's period, and ``make one-lane-handoff`` builds them:
+from its first layout, so one routed database serves both speed grades. Release
+1.3 gives two of its gates stronger drivers in a timing ECO round
+(``eco/readback.tcl``), so that its timing views agree with flat timing within
+the read-back's tolerance, and that round's database is the derivative's
+release 1.3 layout. Its views are written twice from that database, once at
+each grade's period, and ``make one-lane-handoff`` builds them:
 
 ==============================================  ==============  =======
 Folder                                          Speed grade     Clock
@@ -165,8 +181,10 @@ Folder                                          Speed grade     Clock
 
 A chip built for the 1.05 GHz grade takes the views written at 952 ps, and a
 chip built for the 1.00 GHz grade those written at 1000 ps. Both folders hold
-the files listed in section *Views*, written from ``final.odb``,
-``4_route.spef`` and ``final.gds`` of ``build/one_lane/cre``. The layout,
+the files listed in section *Views*, written from ``eco/9_readback.odb``,
+``eco/9_readback.spef`` and ``eco/9_readback.gds`` of ``build/one_lane/cre``
+(release 1.2's views, ``make one-lane-handoff RELEASE=1.2``, come from
+``final.odb``, ``4_route.spef`` and ``final.gds``). The layout,
 abstract, netlists and parasitics are the same in both, and only the SDC and
 the timing views differ (libraries ``cre_top_one_lane_ss`` to
 ``cre_top_one_lane_ff`` at 952 ps, ``cre_top_one_lane_1000_ss`` to

@@ -376,7 +376,9 @@ cycle, which meets it.
 Clocks and resets
 -----------------
 
-``clk`` runs the core at 1.000 GHz (base) or 1.050 GHz (ECO). The one-lane
+``clk`` runs the core at 1.000 GHz (base), 1.050 GHz (ECO) or, from release
+1.3, 1.100 GHz (909 ps, the fast revision, made from the ECO revision by a
+second timing ECO round). The one-lane
 derivative is closed at 1.050 GHz (952 ps) from its first layout, and its one
 database serves both speed grades. ``clk_reg`` is
 ``clk`` divided by two at the chip level, with its rising edges aligned to
