@@ -37,9 +37,12 @@ P4     as P2                     peak ECO    +0.5      0       +10.2       not r
 P5     as P3                     peak ECO    +32.1     0       +10.2       not read  0      68.7%  242.028 x 161.460   45 s     4
 N1     59,493 cells, 11,230 fl.  placement   +55.0     0       not timed   0                66.0%  232.362 x 154.980   73 s     8
 N2     as N1                     routing     +33.6     0       +9.8        0         0      67.6%  232.362 x 154.980   251 s    8
+F1     as P2, base as P3         ECO 2       +8.6 f    0       +10.2       not read  0      68.5%  242.028 x 161.460   19 s     8
+R3     as N1, base as N2         read-back   +33.6     0       +9.8        not read  0      67.6%  232.362 x 154.980   34 s     8
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
-A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. DRC is the router's
+A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. An ``f`` marks slack
+at the 1.10 GHz grade's period of 909 ps. DRC is the router's
 count of faults left. Runtime is the sum of the stages that the run redid. The outline of L5 and later is that of
 L2, though the macro field inside it moved.
 
@@ -90,7 +93,10 @@ Records of the runs that decided something:
 * ``one_lane_layout.rst``: the one-lane derivative's first synthesis, its outline, the two floorplan trials at
   placement and the first routed layout, which is kept (N1 to N2).
 * ``one_lane_readback.rst``: why the derivative's timing views read up to 9 ps less setup slack than the
-  read-back's flat timing on two port groups (probe R1 on the layout of S13).
+  read-back's flat timing on two port groups (probes R1 and R2 on the layout of S13), and the read-back round
+  that closes it (R3).
+* ``fast_round2.rst``: the ends that miss at 909 ps grouped by unit and cause, and round 2 of the 1.10 GHz grade,
+  which closes them (F1).
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 
@@ -144,6 +150,9 @@ S12    ``7813608``  as S13       lost: machine replaced           not read    no
 S13    ``d0373e6``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
 S13    ``d0373e6``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
 S13    ``d0373e6``  N2           one lane PASS, release bars      +38.5       +9.8       pass, OPEN
+S14    ``b535a93``  F1 on P3     fast FAIL: record, release bars  +13.7       +9.9       not run
+S15    ``b535a93``  F1 on P3     fast PASS at 909 ps, record      +13.7       +9.9       pass
+S16    ``eb93cbc``  R3 on N2     one lane PASS, release bars      +38.5       +9.8       pass
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -199,3 +208,16 @@ under the release bars (``SIGNOFF PASS cre_peak: 30 passed``, ``SIGNOFF PASS cre
 ``SIGNOFF PASS cre_one_lane: 29 passed``), and every own check passed on the three layouts but the read-back of
 the derivative's views, which stands open under its pending row (``OPEN one_lane_handoff_check``).
 ``release_1_2.rst`` has the figures and hashes.
+
+S14 and S15 are the first runs of the 1.10 GHz grade's configuration (``signoff/cre_fast.toml``) on the layout of
+F1, built by ``make fast`` in the working tree at commit ``b535a93``. S14, with ``--release``, passed every check
+but the record, since ``signoff.csv`` had no row for the configuration yet (``SIGNOFF FAIL cre_fast: 29 passed;
+failed: record``). S15, with ``--record``, wrote the row and passed (``SIGNOFF PASS cre_fast: 29 passed``), with
+setup +13.7 ps at SS and hold +9.9 ps at FF at 909 ps. The own checks of the grade (``make fast-checks``) then
+passed, and both proofs of its netlist (``make fast-equiv fast-kept``). ``fast_round2.rst`` has the figures.
+
+S16 is the derivative's configuration on the layout of its read-back round R3, from the working tree at commit
+``eb93cbc`` with ``--release`` (``SIGNOFF PASS cre_one_lane: 30 passed``; the frozen check against release 1.2's
+layout is the 30th). Its figures lie within the record's 2% of S11's, and the own checks of that layout passed,
+the read-back of its views included (``make one-lane-checks``).
+
