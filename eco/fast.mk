@@ -85,8 +85,9 @@ fast-kept: $(FAST_FINAL).odb
 
 # Show the proof against the start failing on a gate changed
 # The case of release 1.1's kept-logic proof turns the gate in front of rec_tvalid's output buffer into its
-# complement. No round touches that gate. The target fails if the proof passes, or ends without a difference at
-# rec_tvalid.
+# complement. No round touches that gate, which also feeds the AND gate of rec_tlast, and the proof names the first
+# output that it finds different. The target fails if the proof passes, or ends without a difference at one of the
+# two.
 FAST_KEPT_BAD = $(FAST_DIR)/kept_bad.v
 
 fast-kept-bad: $(FAST_FINAL).odb
@@ -98,9 +99,9 @@ fast-kept-bad: $(FAST_FINAL).odb
 	    echo "fast-kept-bad: the proof passed with rec_tvalid inverted"; exit 1; fi
 	@grep -q 'equivalence: DIFFERENT' $(FAST_DIR)/equiv_kept_bad.log || \
 	    { tail -n 5 $(FAST_DIR)/equiv_kept_bad.log; echo "fast-kept-bad: the proof failed for another reason"; exit 1; }
-	@$(EQUIV_DIFFERENT_OUTPUTS) $(FAST_DIR)/equiv_kept_bad/check.log | grep -m 1 'rec_tvalid' || \
-	    { echo "fast-kept-bad: the difference is not at rec_tvalid"; exit 1; }
-	@echo "fast-kept-bad: the proof finds rec_tvalid inverted, as it should"
+	@$(EQUIV_DIFFERENT_OUTPUTS) $(FAST_DIR)/equiv_kept_bad/check.log | grep -m 1 -E 'rec_tvalid|rec_tlast' || \
+	    { echo "fast-kept-bad: the difference is not at rec_tvalid or rec_tlast"; exit 1; }
+	@echo "fast-kept-bad: the proof finds the changed gate, as it should"
 
 # Cells touched by every timing round, with the functional ECO's beside them
 FAST_TOUCHED = $(PYTHON) scripts/touched_count.py --base-instances $(FAST_BASE_INSTANCES) \
