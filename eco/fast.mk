@@ -10,6 +10,10 @@ FAST_BASE_INSTANCES := 86392
 FAST_SCRIPTS := eco/timing_round.tcl flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl $(LAYOUT_SDC)
 FAST_FINAL = $(FAST_DIR)/9_round2
 
+# The DEFs of release 1.0's round 1 and of the functional ECO are written with their databases
+$(ECO_DIR)/7_eco.def: $(ECO_DIR)/7_eco.odb ;
+$(FAST_START).def: $(FAST_START).odb ;
+
 # Failing ends before and after the rounds
 # The ends below FAST_PATHS_SLACK at SS are grouped by unit and by cause (cell delay, wire, fanout, a port budget).
 FAST_PATHS_SLACK ?= 30
