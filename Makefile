@@ -87,6 +87,7 @@ include eco/peak.mk
 include eco/fast.mk
 include eco/readback.mk
 include one_lane/one_lane.mk
+include one_lane/proofs.mk
 include flow/pictures.mk
 
 # Tests
