@@ -88,6 +88,7 @@ include eco/fast.mk
 include eco/readback.mk
 include one_lane/one_lane.mk
 include one_lane/proofs.mk
+include tools/mutant_proofs.mk
 include flow/pictures.mk
 
 # Tests
