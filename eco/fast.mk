@@ -10,9 +10,11 @@ FAST_BASE_INSTANCES := 86392
 FAST_SCRIPTS := eco/timing_round.tcl flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl $(LAYOUT_SDC)
 FAST_FINAL = $(FAST_DIR)/9_round2
 
-# The DEFs of release 1.0's round 1 and of the functional ECO are written with their databases
+# Round 1's DEF is written with its database
+# The functional ECO's stamp reads the DEF, which make all builds through make eco but make fast alone does not.
+# No such rule is given for the functional ECO's own DEF, since the own checks of release 1.1 read it with other
+# scan tables, which would change that ECO's stamp and start it again.
 $(ECO_DIR)/7_eco.def: $(ECO_DIR)/7_eco.odb ;
-$(FAST_START).def: $(FAST_START).odb ;
 
 # Failing ends before and after the rounds
 # The ends below FAST_PATHS_SLACK at SS are grouped by unit and by cause (cell delay, wire, fanout, a port budget).
