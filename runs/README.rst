@@ -153,6 +153,8 @@ S13    ``d0373e6``  N2           one lane PASS, release bars      +38.5       +9
 S14    ``b535a93``  F1 on P3     fast FAIL: record, release bars  +13.7       +9.9       not run
 S15    ``b535a93``  F1 on P3     fast PASS at 909 ps, record      +13.7       +9.9       pass
 S16    ``eb93cbc``  R3 on N2     one lane PASS, release bars      +38.5       +9.8       pass
+S17    ``4e02696``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
+S17    ``4e02696``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       FAIL
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -220,4 +222,11 @@ S16 is the derivative's configuration on the layout of its read-back round R3, f
 ``eb93cbc`` with ``--release`` (``SIGNOFF PASS cre_one_lane: 30 passed``; the frozen check against release 1.2's
 layout is the 30th). Its figures lie within the record's 2% of S11's, and the own checks of that layout passed,
 the read-back of its views included (``make one-lane-checks``).
+
+S17 was the first release 1.3 run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``4e02696``. Both 1.1 configurations passed under the release bars, and the own checks passed on the 1.1 base
+revision. On the ECO revision they failed: a make rule that commit ``8ec19bb`` had added for the functional ECO's
+DEF let the checks, which read that DEF with the ECO's own scan tables, change the ECO's stamp, so the ECO ran
+again on its own output tables and stopped (``ODB-0440 Attempt to connect iterm u_synth.record_peak[9]$_DFFE_PP_/SI
+to a null net``). The run was stopped there. Commit ``d850c3a`` takes the rule out.
 
