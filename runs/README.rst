@@ -155,6 +155,10 @@ S15    ``b535a93``  F1 on P3     fast PASS at 909 ps, record      +13.7       +9
 S16    ``eb93cbc``  R3 on N2     one lane PASS, release bars      +38.5       +9.8       pass
 S17    ``4e02696``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
 S17    ``4e02696``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       FAIL
+S18    ``d850c3a``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
+S18    ``d850c3a``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
+S18    ``d850c3a``  F1 on P3     fast PASS at 909 ps, release     +13.7       +9.9       pass
+S18    ``d850c3a``  R3 on N2     one lane PASS, release bars      +38.5       +9.8       pass
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -229,4 +233,10 @@ revision. On the ECO revision they failed: a make rule that commit ``8ec19bb`` h
 DEF let the checks, which read that DEF with the ECO's own scan tables, change the ECO's stamp, so the ECO ran
 again on its own output tables and stopped (``ODB-0440 Attempt to connect iterm u_synth.record_peak[9]$_DFFE_PP_/SI
 to a null net``). The run was stopped there. Commit ``d850c3a`` takes the rule out.
+
+S18 is the release 1.3 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``d850c3a`` with 8 threads (130 minutes, exit 0). It rebuilt the netlists, DEFs and GDS of releases 1.0, 1.1 and
+1.2 byte for byte as S13 did, and the layouts of F1 and R3 byte for byte. All four configurations passed under the
+release bars (``SIGNOFF PASS cre_peak``, ``cre_eco_peak``, ``cre_fast`` and ``cre_one_lane``, 30 passed each),
+and every own check and equivalence proof passed. ``release_1_3.rst`` has the figures and hashes.
 
