@@ -7,7 +7,9 @@ formats, framing rules and the record layout are in the specification
 block (``LANES = 2``), and section *One-lane derivative* gives what changes at
 one lane. This page describes revision 1.1, whose record carries the tile's peak
 absolute residual in beat 0, bits ``[50:40]``. Release 1.0 gives zero in those
-bits, and every port, register and other bit is the same in both.
+bits, and every port, register and other bit is the same in both. Section
+*Metal revision 1* gives what the release 1.4 parts of the two-lane block
+change.
 
 Ports
 -----
@@ -75,7 +77,7 @@ with an OKAY response. Every response is OKAY.
 Address      Name                Access  Reset           Description
 ===========  ==================  ======  ==============  ==================================================
 ``0x000``    ``ID``              RO      ``0x43524531``  identifies the engine
-``0x004``    ``PARAMS``          RO      ``LANES``       ``[3:0]`` lanes
+``0x004``    ``PARAMS``          RO      ``LANES``       ``[3:0]`` lanes, ``[11:8]`` metal revision
 ``0x010``    ``APPLY``           WO                      writing 1 to bit 0 copies the shadow set into the active set
 ``0x020``    ``RIDGE``           RW      ``0x3C800000``  shadow ridge, binary32
 ``0x024``    ``THRESH``          RW      ``0x00400040``  shadow thresholds, ``[9:0]`` positive, ``[25:16]`` negative
@@ -167,3 +169,32 @@ Residual beats leave in the order in which the pixels came in. The
 to tell the products apart. The record, the registers' addresses and reset
 values, the framing rules and the cases of *Where requests meet* are the same
 as in the two-lane block.
+
+Metal revision 1
+----------------
+
+Release 1.4 changes the 1.00 and 1.05 GHz parts of the two-lane block in the
+metal layers alone. These parts are metal revision 1. Every other part,
+including the 1.10 GHz grade and the one-lane derivative, is metal revision 0
+and behaves as described above.
+
+==========================================  ================  ================
+Item                                        Metal revision 0  Metal revision 1
+==========================================  ================  ================
+``PARAMS``                                  ``0x00000002``    ``0x00000102``
+``flag_pos``, residual clipped at +1023     ``r > thr_pos``   1
+``flag_pos``, any other residual            ``r > thr_pos``   ``r > thr_pos``
+``flag_neg``                                ``r < -thr_neg``  ``r < -thr_neg``
+==========================================  ================  ================
+
+A residual is clipped when its rounded value lies outside [-1024, 1023]. In
+metal revision 1, a residual clipped at +1023 has ``flag_pos`` high in its
+residual lane and counts once in the tile's flagged pixel count, whatever the
+positive threshold. A residual of +1023 that was not clipped is flagged only
+when it exceeds the threshold, as before. A residual clipped at -1024 has
+``flag_neg`` high at every negative threshold in both revisions. The clipped
+pixel still sets the record's residual-saturated status bit and ``STATUS[2]``
+as before, so these are unchanged.
+
+Software tells the revisions apart by ``PARAMS[11:8]``, which reads 1 in
+metal revision 1 and 0 in every earlier part.

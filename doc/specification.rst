@@ -279,6 +279,22 @@ the tile's first row, so back-to-back tiles need no gap. For each pixel, with
 Residual energy is the sum of ``residual^2`` over the tile (31 bits) and the
 flagged count is the number of pixels with either flag (11 bits).
 
+From metal revision 1 (release 1.4, the 1.00 and 1.05 GHz products of the
+two-lane block) a residual clipped at +1023 is flagged positive at every
+threshold, because its true value exceeds the largest threshold. With
+``clipped`` high when the rounded value lay outside [-1024, 1023] and
+``sign`` the residual's sign bit::
+
+    flag_pos = (residual > threshold_pos) OR (clipped AND NOT sign)
+
+The new ``flag_pos`` goes into the residual word and into the flagged count.
+A pixel whose rounded value is +1500, for example, is flagged positive at a
+positive threshold of 1023, where metal revision 0 leaves it unflagged. A
+residual of exactly +1023 that was not clipped is still not flagged there.
+The negative side is unchanged, since -1024 is below every negative threshold
+already, and so is the saturation status. The 1.10 GHz grade and the one-lane
+derivative keep metal revision 0.
+
 Verification compares every tile with no status bit set against a
 double-precision solve of the same centered system and ridge, with the offset
 taken from the unrounded weights, and accepts a residual within 0.6 DN of it.
