@@ -85,9 +85,11 @@ include flow/checks.mk
 include eco/eco.mk
 include eco/peak.mk
 include eco/metal_src.mk
+include eco/metal_test.mk
 include eco/fast.mk
 include eco/readback.mk
 include eco/spare.mk
+include eco/spare_check.mk
 include one_lane/one_lane.mk
 include one_lane/proofs.mk
 include tools/mutant_proofs.mk
