@@ -90,6 +90,7 @@ include eco/fast.mk
 include eco/readback.mk
 include eco/spare.mk
 include eco/spare_check.mk
+include eco/metal.mk
 include one_lane/one_lane.mk
 include one_lane/proofs.mk
 include tools/mutant_proofs.mk
