@@ -29,8 +29,8 @@ metal-src: $(METAL_SRC)/applied
 	@echo "metal: patched sources in $(METAL_SRC)"
 
 # Synthesis of the patched RTL
-# The netlist is what the metal fix is proved equal to. It is made with the same script and settings as release
-# 1.1's, so that every flop keeps the name that it has in the routed 1.1 databases.
+# The netlist and its copy of the RTL are what each metal-fix netlist is proved equal to. It is made with the same
+# script and settings as release 1.1's, so that every flop keeps the name that it has in the routed 1.1 databases.
 METAL_SYNTH = $(METAL_DIR)/synth
 
 $(eval $(call content_stamp,metal_synth,eco/peak/rtl.patch eco/metal/rtl.patch $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT),\
@@ -41,7 +41,8 @@ $(METAL_SYNTH)/synth.v: $(STAMPS)/metal_synth.hash $(METAL_SRC)/applied
 	@mkdir -p $(METAL_SYNTH)
 	@rm -rf $(METAL_SYNTH)/rtl && cp -r $(METAL_SRC)/rtl $(METAL_SYNTH)/rtl
 	@echo "synthesis: metal revision 1 of cre_top, LANES=$(LANES), $(PERIOD) ps, $(SYNTH_VT), $(THREADS) threads"
-	@$(SYNTH_RUN) || { tail -n 30 $(METAL_SYNTH)/synth.log; echo "synthesis failed, log in $(METAL_SYNTH)/synth.log"; exit 1; }
+	@$(SYNTH_RUN) || { tail -n 30 $(METAL_SYNTH)/synth.log; echo "synthesis failed, log in $(METAL_SYNTH)/synth.log"; \
+	    exit 1; }
 	@$(PYTHON) scripts/cell_count.py $@ $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --macro fakeram_256x64 \
 	    >$(METAL_SYNTH)/synth_count.txt
 
@@ -52,7 +53,8 @@ metal-synth: $(METAL_SYNTH)/synth.v
 
 # Equivalence of the patched netlist with the patched RTL
 metal-synth-equiv: $(METAL_SYNTH)/synth.v
-	@$(MAKE) --no-print-directory equiv EQUIV_NAME=metal_synth SYNTH_DIR=$(METAL_SYNTH) EQUIV_NETLIST=$(METAL_SYNTH)/synth.v
+	@$(MAKE) --no-print-directory equiv EQUIV_NAME=metal_synth SYNTH_DIR=$(METAL_SYNTH) \
+	    EQUIV_NETLIST=$(METAL_SYNTH)/synth.v
 
 # Read-side unit test of the copy
 # The test runs on the patched RTL, then on release 1.1's, where its clip-edge vectors and the register test must
@@ -62,7 +64,7 @@ METAL_UNIT_BUILD = $(abspath $(METAL_DIR))/tests/unit_back
 metal-unit: $(METAL_SRC)/applied $(PEAK_SRC)/applied
 	@failed=0; \
 	cd $(METAL_SRC) && for option in "" "--release-1-1-rtl $(abspath $(PEAK_SRC))/rtl"; do \
-	    echo "== metal: tests/unit/back/run.sh $$option"; \
+	    echo "== metal: tests/unit/back/run.sh$${option:+ $$option}"; \
 	    env THREADS=$(TEST_THREADS) BUILD_DIR=$(METAL_UNIT_BUILD) bash tests/unit/back/run.sh $$option || \
 	        failed=$$((failed + 1)); \
 	done; \
