@@ -107,3 +107,45 @@ metal-masks-bad: $(SPARE_DIR)/base/10_spare.gds $(PEAK_BASE_DIR)/8_peak.gds
 	@grep -q '^mask diff: M1 (19/0) differs .* NOT ALLOWED' $(METAL_DIR)/base/bad/masks.log || \
 	    { echo "metal-masks-bad: the comparison failed for another reason"; exit 1; }
 	@echo "metal-masks-bad: the comparison failed as it should"
+
+# Hand-off views of both metal-fix revisions and their read-back
+$(eval $(call handoff_views,metal_base,$(METAL_DIR)/base/11_metal.odb,$(METAL_DIR)/base/11_metal.spef,$(METAL_DIR)/base/11_metal.gds,$(HANDOFF_PERIOD)))
+$(eval $(call handoff_views,metal_eco,$(METAL_DIR)/eco/11_metal.odb,$(METAL_DIR)/eco/11_metal.spef,$(METAL_DIR)/eco/11_metal.gds,$(ECO_PERIOD)))
+
+.PHONY: handoff-metal handoff-check-metal release-1.4-checks
+
+handoff-metal: handoff-metal_base handoff-metal_eco
+	@echo "handoff: views of both metal-fix revisions in $(HANDOFF_ROOT)/metal_base and $(HANDOFF_ROOT)/metal_eco"
+
+handoff-check-metal: handoff-metal
+	@status=0; \
+	for revision in metal_base metal_eco; do \
+	    $(HANDOFF_CHECK) --views $(HANDOFF_ROOT)/$$revision --corners $(HANDOFF_CORNERS) \
+	        --out $(HANDOFF_CHECK_DIR)/$$revision || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff-check-metal: FAIL"; exit 1; fi; \
+	echo "handoff-check-metal: PASS, both metal-fix revisions at every corner"
+
+# Own checks of the four release 1.4 layouts
+# Each layout takes the chain tables of the 1.1 revision that its spare base was made from, since neither stage
+# changes a chain. The spare flops join no chain and no clock, and are named so.
+RELEASE_1_4_LAYOUTS := $(SPARE_DIR)/base/10_spare:base:$(HANDOFF_PERIOD) $(SPARE_DIR)/eco/10_spare:eco:$(ECO_PERIOD) \
+                       $(METAL_DIR)/base/11_metal:base:$(HANDOFF_PERIOD) $(METAL_DIR)/eco/11_metal:eco:$(ECO_PERIOD)
+
+release-1.4-checks: spare metal
+	@failed=""; \
+	for entry in $(RELEASE_1_4_LAYOUTS); do \
+	    layout=$${entry%%:*}; rest=$${entry#*:}; revision=$${rest%%:*}; period=$${rest#*:}; \
+	    chains=$(PEAK_DIR)/$$revision; \
+	    added=$$(awk '$$1 == "flops_added" { print $$2 }' $$chains/peak_report.txt); \
+	    echo "== checks of $$layout.def"; \
+	    $(MAKE) --no-print-directory checks CHECK_DEF=$$layout.def CHECKS_DIR=$$(dirname $$layout)/checks \
+	        PERIOD=$$period SCAN_CHAINS=$$chains/scan_chains.txt SCAN_ORDER=$$chains/scan_order.txt \
+	        CHAIN_SPREAD=$$((added + 1)) SPARE_FLOPS='spare_*_flop' || failed="$$failed $$layout"; \
+	done; \
+	for check in spare-check metal-masks handoff-check-metal; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-1.4-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "release-1.4-checks: PASS"

@@ -7,6 +7,7 @@ SCAN_ORDER ?= $(LAYOUT_DIR)/scan_order.txt
 SCAN_NETLIST ?= $(CHECKS_DIR)/final.v
 CHECK_THREADS ?= 4
 SLVT_LIMIT_PCT ?= 35
+SPARE_FLOPS ?=
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 SCAN_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -20,8 +21,8 @@ SCAN_BAD_CASES = scan_enable_off.sed scan_input_tied.sed scan_input_cut.sed swap
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator 'bash $(CURDIR)/tools/sim.sh' --chains $(SCAN_CHAINS) \
              --order $(SCAN_ORDER) \
              $(foreach file,$(SCAN_CELLS),--cells $(file)) $(foreach model,$(SCAN_MODELS),--model $(model)) \
-             --threads $(CHECK_THREADS)
-CLOCK_TREE = CLOCK_DEF=$(CHECK_DEF) CLOCK_THREADS=$(CHECK_THREADS) PERIOD=$(PERIOD) FLOW_HOME=$(FLOW_HOME) \
+             --threads $(CHECK_THREADS) $(if $(SPARE_FLOPS),--spare-flops '$(SPARE_FLOPS)')
+CLOCK_TREE = CLOCK_SPARE_FLOPS='$(SPARE_FLOPS)' CLOCK_DEF=$(CHECK_DEF) CLOCK_THREADS=$(CHECK_THREADS) PERIOD=$(PERIOD) FLOW_HOME=$(FLOW_HOME) \
              openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_tree.tcl
 VT_SHARE = $(PYTHON) scripts/vt_share.py --macro fakeram_256x64 --limit $(SLVT_LIMIT_PCT)
 
@@ -56,7 +57,8 @@ vt-share: $(CHECK_DEF)
 CHAIN_SPREAD ?= 1
 floorplan-final: $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	@$(CHECK_FLOORPLAN) --def $(CHECK_DEF) --chain-spread $(CHAIN_SPREAD) >$(CHECKS_DIR)/floorplan.txt; status=$$?; \
+	@$(CHECK_FLOORPLAN) --def $(CHECK_DEF) --chain-spread $(CHAIN_SPREAD) \
+	    $(if $(SPARE_FLOPS),--spare-flops '$(SPARE_FLOPS)') >$(CHECKS_DIR)/floorplan.txt; status=$$?; \
 	    cat $(CHECKS_DIR)/floorplan.txt; exit $$status
 
 # Run every check, even after one fails

@@ -145,6 +145,7 @@ def main():
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--no-scan', action='store_true', help='for a floorplan before the chains are stitched')
+    parser.add_argument('--spare-flops', default='', help='name pattern of spare flops, which join no chain')
     parser.add_argument('--chain-spread', type=int, default=1,
                         help='most flops between the longest and shortest clk chain; an ECO that adds flops to one '
                              'chain passes its count')
@@ -432,6 +433,10 @@ def main():
         print(f'floorplan check: chain {index}, {len(members)} flops, clock {" ".join(sorted(clocks))}, '
               f'{"inverts" if inverted else "keeps polarity"}', flush=True)
     missing = scan_flops - used
+    spares = {name for name in missing if args.spare_flops and fnmatch.fnmatchcase(name, args.spare_flops)}
+    if spares:
+        print(f'floorplan check: {len(spares)} spare flops ({args.spare_flops}) on no chain, as built', flush=True)
+        missing -= spares
     if missing:
         problems.append(f'{len(missing)} scan flops on no chain, first {sorted(missing)[:3]}')
     core_clock = [len(m) for i, m, c, _ in chains if c == {'clk'}]

@@ -164,7 +164,18 @@ foreach clock $clocks {
 if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] clock pins without an arrival, the first [lindex $unclocked 0]"
 }
-set registers [llength [all_registers -clock_pins]]
+# Spare flops have their clock tied low and are on no clock
+set registers 0
+set spares 0
+set spare_pattern [expr {[info exists ::env(CLOCK_SPARE_FLOPS)] ? $::env(CLOCK_SPARE_FLOPS) : ""}]
+foreach pin [all_registers -clock_pins] {
+    if {$spare_pattern ne "" && [string match $spare_pattern [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spares
+    } else {
+        incr registers
+    }
+}
+if {$spares} { say "$spares spare flops ($spare_pattern) on no clock, as built" }
 if {$registers != [llength $all_times]} {
     lappend failures "$registers register clock pins, [llength $all_times] on clk and clk_reg"
 }

@@ -2,6 +2,7 @@
 """Scan shift simulation of the final netlist"""
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -348,6 +349,7 @@ def main():
     parser.add_argument('--pattern-bits', type=int, default=256)
     parser.add_argument('--time-limit', type=int, default=600, help='seconds that the simulation may take')
     parser.add_argument('--report')
+    parser.add_argument('--spare-flops', default='', help='name pattern of spare flops, which join no chain')
     args = parser.parse_args()
 
     # Hand the simulator whole paths, since it runs in the build folder
@@ -405,7 +407,9 @@ def main():
             say(fault)
         faults += table_faults
         unstitched = scan_flops - stitched
-        lines.append(f'scan flops {len(scan_flops)}, stitched {len(stitched)}')
+        spares = {name for name in unstitched if args.spare_flops and fnmatch.fnmatchcase(name, args.spare_flops)}
+        unstitched -= spares
+        lines.append(f'scan flops {len(scan_flops)}, stitched {len(stitched)}, spare flops on no chain {len(spares)}')
         say(lines[-1])
         if unstitched:
             faults.append(f'{len(unstitched)} of {len(scan_flops)} scan flops on no chain, the first {sorted(unstitched)[0]}')
