@@ -5,7 +5,7 @@ LANES ?= 2
 PERIOD ?= 952
 THREADS ?= 8
 PYTHON ?= python3
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -22,7 +22,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
-all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak fast handoff-fast one-lane doc-pictures
+all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak fast handoff-fast one-lane spare metal \
+     handoff-metal doc-pictures
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -129,12 +130,14 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# make signoff signs off release 1.3: both revisions of release 1.1's functional ECO, the 1.10 GHz grade and the
-# one-lane derivative, each followed by the project's own checks, which run even where sign-off fails, then the
-# equivalence proofs of every ECO netlist and the read-back of the timing views. RELEASE=1.2 signs off release 1.2,
-# with the derivative's routed layout before its read-back round, RELEASE=1.1 release 1.1 alone, and RELEASE=1.0
-# release 1.0's two revisions. SIGNOFF_FLAGS passes options such as --release to the sign-off command.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-one-lane
+# make signoff signs off release 1.4: release 1.3's four configurations as make signoff RELEASE=1.3 does, then
+# both spare-cell bases and both metal-fix revisions, each group followed by the project's own checks, which run
+# even where sign-off fails, and the equivalence proofs of every ECO netlist. RELEASE=1.3 signs off release 1.3
+# alone: both revisions of release 1.1's functional ECO, the 1.10 GHz grade and the one-lane derivative.
+# RELEASE=1.2 signs off release 1.2, with the derivative's routed layout before its read-back round, RELEASE=1.1
+# release 1.1 alone, and RELEASE=1.0 release 1.0's two revisions. SIGNOFF_FLAGS passes options such as --release
+# to the sign-off command.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-one-lane signoff-metal
 
 signoff: signoff-$(RELEASE)
 
@@ -182,6 +185,24 @@ signoff-1.3: all
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-one-lane || status=1; \
+	exit $$status
+
+# Release 1.4's four layouts
+signoff-metal: all
+	@status=0; \
+	signoff run signoff/cre_spare.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cre_eco_spare.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cre_metal.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cre_eco_metal.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	for check in release-1.4-checks spare-kept metal-equiv; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff-1.4: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one
