@@ -5,7 +5,6 @@
 METAL_DIR ?= $(BUILD)/metal
 METAL_SCRIPTS := eco/metal.tcl flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl $(LAYOUT_SDC)
 METAL_LIBS = $(call slow_libs,LVT SLVT)
-METAL_PATHS = $(LAYOUT_ENV) $(PNR_RUN) eco/metal_paths.tcl
 METAL_CHANGED_LAYERS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 MASK_DIFF = klayout -zz -r scripts/mask_diff.py -rd flow_home=$(FLOW_HOME)
 
@@ -14,7 +13,7 @@ MASK_DIFF = klayout -zz -r scripts/mask_diff.py -rd flow_home=$(FLOW_HOME)
 define metal_fix
 $(METAL_DIR)/$(1)/paths_before.txt: $(SPARE_DIR)/$(1)/10_spare.odb eco/metal_paths.tcl
 	@mkdir -p $(METAL_DIR)/$(1)
-	@PERIOD=$(2) PATHS_DB=$(SPARE_DIR)/$(1)/10_spare PATHS_OUT=$$@ $(METAL_PATHS) >$(METAL_DIR)/$(1)/paths_before.log 2>&1 || \
+	@$(LAYOUT_ENV) PERIOD=$(2) PATHS_DB=$(SPARE_DIR)/$(1)/10_spare PATHS_OUT=$$@ $(PNR_RUN) eco/metal_paths.tcl >$(METAL_DIR)/$(1)/paths_before.log 2>&1 || \
 	    { tail -n 20 $(METAL_DIR)/$(1)/paths_before.log; echo "metal: slack of the joined nets failed"; exit 1; }
 
 $(METAL_DIR)/$(1)/patch.txt: $(METAL_DIR)/$(1)/paths_before.txt scripts/metal_patch.py scripts/eco_cones.py
@@ -36,7 +35,7 @@ $(METAL_DIR)/$(1)/11_metal.odb: $(STAMPS)/metal_$(1).hash
 	@grep -v '^net \|^slack ' $(METAL_DIR)/$(1)/11_metal_report.txt
 
 $(METAL_DIR)/$(1)/paths_after.txt: $(METAL_DIR)/$(1)/11_metal.odb eco/metal_paths.tcl
-	@PERIOD=$(2) PATHS_DB=$(METAL_DIR)/$(1)/11_metal PATHS_OUT=$$@ $(METAL_PATHS) >$(METAL_DIR)/$(1)/paths_after.log 2>&1 || \
+	@$(LAYOUT_ENV) PERIOD=$(2) PATHS_DB=$(METAL_DIR)/$(1)/11_metal PATHS_OUT=$$@ $(PNR_RUN) eco/metal_paths.tcl >$(METAL_DIR)/$(1)/paths_after.log 2>&1 || \
 	    { tail -n 20 $(METAL_DIR)/$(1)/paths_after.log; echo "metal: slack of the joined nets failed"; exit 1; }
 
 $(METAL_DIR)/$(1)/11_metal.gds: $(METAL_DIR)/$(1)/11_metal.odb scripts/gds_merge.py

@@ -1,6 +1,6 @@
 # Layout pictures for the documents
 
-.PHONY: readme-picture routed-pictures doc-pictures
+.PHONY: readme-picture routed-pictures spare-picture doc-pictures
 
 PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))
 
@@ -27,4 +27,15 @@ routed-pictures: $(LAYOUT_DIR)/final.def $(ECO_DIR)/7_eco.odb
 	$(call draw_routed,$(ECO_DIR)/7_eco.def,doc/images/layout_eco_routed.png)
 	@ls -l doc/images
 
-doc-pictures: readme-picture routed-pictures
+# Release 1.4's ECO revision with its spare clusters marked, and the clusters that the metal fix uses
+SPARE_PICTURE = doc/images/layout_spare.png
+
+spare-picture: $(METAL_DIR)/eco/11_metal.odb
+	@mkdir -p doc/images
+	$(PYTHON) scripts/region_picture.py --def $(METAL_DIR)/eco/11_metal.def --floorplan $(LAYOUT_DIR)/floorplan.json \
+	    $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --width $(README_PICTURE_WIDTH) --spares \
+	    --used $(METAL_DIR)/eco/patch.txt --png $(SPARE_PICTURE)
+	@size=$$(( $$(stat -c %s $(SPARE_PICTURE)) / 1024 )); echo "spare-picture: $(SPARE_PICTURE), $$size KB"; \
+	    [ $$size -le $(README_PICTURE_MAX_KB) ] || { echo "spare-picture: over $(README_PICTURE_MAX_KB) KB"; exit 1; }
+
+doc-pictures: readme-picture routed-pictures spare-picture

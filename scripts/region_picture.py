@@ -162,6 +162,8 @@ def main():
     parser.add_argument('--png', required=True)
     parser.add_argument('--width', type=int, default=480)
     parser.add_argument('--passes', type=int, default=12)
+    parser.add_argument('--spares', action='store_true', help='mark the spare clusters (cells named spare_*)')
+    parser.add_argument('--used', help='metal-fix patch whose spare cells are marked as used')
     args = parser.parse_args()
     start = time.time()
 
@@ -230,6 +232,30 @@ def main():
     for macro in macros:
         outline(*macro, MACRO_EDGE)
     outline(*die, (0, 0, 0))
+
+    # Mark the spare clusters, and the clusters of a metal fix's spare cells
+    def mark(x, y, half, colour):
+        column = int((x - die[0]) * scale)
+        row = height - 1 - int((y - die[1]) * scale)
+        small[max(0, row - half):row + half + 1, max(0, column - half):column + half + 1] = colour
+
+    if args.spares:
+        clusters = defaultdict(list)
+        for name, (master, x, y) in logic.items():
+            match = re.match(r'^spare_(\d+)_', name)
+            if match:
+                clusters[match.group(1)].append((x, y))
+        used = set()
+        if args.used:
+            for line in open(args.used):
+                match = re.match(r'^connect (spare_(\d+)_\w+) ', line)
+                if match:
+                    used.add(match.group(2))
+        for cluster, points in sorted(clusters.items()):
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            mark(x, y, 2 if cluster in used else 1, (230, 0, 230) if cluster in used else (0, 0, 0))
+        say(f'{len(clusters)} spare clusters marked, {len(used)} of them used')
     write_png(args.png, numpy.clip(small + 0.5, 0, 255).astype(numpy.uint8))
     say(f'written {args.png}, {args.width} x {height} pixels, {len(macros)} macros, in {time.time() - start:.0f} s')
     return 0
