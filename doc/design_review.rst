@@ -323,3 +323,105 @@ derivative's own copy of the testbench, at ``LANES = 1``.
      - The reset clears the packing position.
      - ``test=reset_core`` (reset phase chosen so that 317 beats are taken),
        and the random power-up starts of ``reset_core``
+
+Release 1.4: metal-only ECO on spare cells
+------------------------------------------
+
+The plan of release 1.4, the spare set and the metal-only change of metal
+revision 1, was reviewed against the requirements and the plan alone, by
+reading it and recomputing its figures. No finding was serious. The flag rule
+gave the intended result at +1500 with thresholds 1023 and 500, at -1500, and
+with both lanes clipping in one beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A fix that needs a register (the new flag term registered to meet
+       0.952 ns, for example) must move a spare flop's clock pin from its tie
+       to a leaf of the clock tree, which both frozen tables forbade, and a
+       non-scan flop used in function breaks full scan.
+     - moderate
+     - The spare flop is the chains' scan flop with its scan input and enable
+       tied. A fix may connect it to a leaf and stitch it into a chain, and
+       the clock tree and scan checks are then run again.
+     - The spare check's mix (``make spare-check``, an SDFHx1 in every
+       cluster), and the clock tree and scan shift checks on both metal-fix
+       layouts (``make release-1.4-checks``). The fix of release 1.4 uses no
+       spare flop, so its clock tree stays frozen.
+   * - M2
+     - About 60 spare flops with a tied clock leave D pins without a
+       capturing clock, which the flow's gate fails as unconstrained
+       endpoints unless the timer takes the tie as a constant.
+     - moderate
+     - Read the unconstrained report on the first spare base, and if the
+       spare flops are listed, disable timing on the ``spare_*`` flops by
+       name in each mode's constraints.
+     - On the first spare base the timer's ``check_setup`` lists no
+       unconstrained endpoint and names the 60 spare flops' clock pins only
+       as unclocked, and the sign-off command's constrained check passes on
+       both spare bases, so no ``set_disable_timing`` was added. The
+       project's clock tree, floorplan and scan checks name the spare flops
+       (``SPARE_FLOPS = spare_*_flop``) instead of failing on them.
+   * - M3
+     - With M1 frozen, connecting an open spare output or lifting a spare
+       input off its tie needs a new V1 via, and a tie or flag net joined on
+       M1 could not be cut.
+     - moderate
+     - Wires may change on M2 to M7 and vias from V1 up, M1 wires stay, every
+       spare net is routed from M2 up, and the record lists V1 among the
+       changed masks.
+     - The spare stage stops on any M1 wire of a tie net, and the metal stage
+       on any M1 wire of a rerouted net. ``make metal-masks`` compares the
+       merged shapes of every layer of the spare base's GDS and the fix's
+       and finds only M2 to M7 and V1 to V6 changed, M1 unchanged. The
+       sign-off command's frozen item for M1 counts the M1 pad of each new V1
+       via as a change, so it stays open in ``signoff/pending`` as a fault of
+       the tool, with the mask comparison standing in.
+   * - M4
+     - The nearest cluster can be 18 to 20 um away, so the flag goes out and
+       back over up to 40 um, the second lane may need a farther cluster, the
+       new gate drives the flag's whole load, and the sign bit also feeds the
+       energy squarer. The budget counted one wire and the design's worst
+       slack of +35.6 ps, not these paths'.
+     - minor
+     - Read those paths' slack at SS before the fix, choose clusters by
+       distance, and add a spare buffer where the load needs it.
+     - ``eco/metal_paths.tcl`` reads the slack of the flag, clip and sign
+       nets and of every inverter on the sign on each spare base.
+       ``scripts/metal_patch.py`` takes the sign from an inverter with at
+       least 100 ps of setup slack, weighs each input's wire by how late it
+       arrives, and puts a spare BUFx4 in place of the inverter that drove
+       the flag to its loads. The metal stage's report and the run record
+       give the slack before and after, and ``cre_eco_metal`` signs the fix
+       off at 0.952 ns.
+   * - M5
+     - About 19,000 um2 of logic area outside the macro field holds 48 to 54
+       points of a 20 um grid, which gives 670 to 760 cells at 14 a cluster,
+       not the 860 planned, and leaves no room to weight by region.
+     - minor
+     - About 60 clusters of 14 on an 18 um grid, about 840 cells, and the
+       check's targets to match.
+     - ``make spare-check`` on both spare bases (60 clusters, 840 cells, a
+       pitch of 17.0 to 19.8 um, every region within one of its share), and
+       its failing case (``make spare-check-bad``).
+   * - M6
+     - The plan's sentence for the gate read as the clip ANDed with the sign,
+       a negative clip, which leaves +1500 unflagged at threshold 1023 and
+       flags -1500 positive.
+     - minor
+     - ``flag_pos OR (clipped AND NOT sign)``, on the positive flag and on
+       the bit that feeds the flagged count.
+     - ``test=metal +seed=6`` (+1500 and -1500 at thresholds 1023 and 500 in
+       both lanes, both lanes clipping in one beat, +1023 unclipped beside
+       +1024, the flagged count and ``PARAMS`` after reset, all checked
+       against the model), shown failing on release 1.1's RTL by ``make
+       test-metal``. The read-side unit test's clip vectors cover it too,
+       with a bad case that ANDs the clip with the sign
+       (``tests/cases/synth_flag_sign.patch`` in the copy).

@@ -16,20 +16,34 @@ The block ships in three speed grades, and release 1.1 adds one field to the
 record stream: the tile's peak absolute residual in bits ``[50:40]`` of record
 beat 0, where release 1.0 gives zero (*Computed-reference engine
 specification*, section *Record*). Pins, outline, clock tree and abstract are
-the same in every revision, so a chip that was built around release 1.0 takes
+the same in both releases, so a chip that was built around release 1.0 takes
 release 1.1 without a change at the top. Only the record's consumer sees the
 new bits.
 
-A chip built for the 1.00 GHz speed grade takes the base revision, and a chip
-built for the 1.05 GHz speed grade takes the ECO revision, which differs from
-the base only by the sizing, threshold swaps and buffers of the timing ECO.
-Release 1.1 of each grade is that grade's release 1.0 database with the
-functional ECO on it (``eco/peak.tcl``). A chip built for the 1.10 GHz speed
-grade (release 1.3) takes the fast revision, which is release 1.1's ECO
+Release 1.4 gives the 1.00 and 1.05 GHz grades metal revision 1, a change
+made in the metal layers alone. A residual clipped at +1023 then has
+``flag_pos`` high at every positive threshold and counts in the record's
+flagged pixel count (*Computed-reference engine interface*, section *Metal
+revision 1*). Pins, pin order, outline and clock tree are the same as release
+1.1's, so a chip built around release 1.1 takes release 1.4 unchanged at the
+top. Only the consumers of the residual flags and of the record, and software
+that reads ``PARAMS``, see the change. Release 1.4 is not yet signed off.
+
+Every later revision is made on the routed database of an earlier one. The base
+revision (1.00 GHz) and the ECO revision (1.05 GHz) of release 1.0 differ only
+by the sizing, threshold swaps and buffers of the timing ECO. Release 1.1 of
+each is that revision's release 1.0 database with the functional ECO on it
+(``eco/peak.tcl``). Release 1.3's fast revision (1.10 GHz) is release 1.1's ECO
 revision after a second timing ECO round at 909 ps (``eco/round2.tcl``), with
-the same function, pins, outline and clock tree. ``make handoff handoff-peak
-handoff-fast`` builds the views of all five from the committed files, each
-into a folder of its own:
+the same function, pins, outline and clock tree. Release 1.4 adds 60 clusters
+of spare cells to each 1.1 revision (``eco/spare.tcl``, the spare base, see
+*Computed-reference engine specification*, section *Spare cells*) and wires
+metal revision 1 from them (``eco/metal.tcl``). A chip built for the 1.00 GHz
+grade takes metal revision 1 on the spare base, a chip built for the 1.05 GHz
+grade takes metal revision 1 on the spare ECO base, and a chip built for the
+1.10 GHz grade keeps release 1.3's fast revision, which is metal revision 0.
+``make handoff handoff-peak handoff-fast handoff-metal`` builds the views of
+all seven revisions from the committed files, each into a folder of its own:
 
 =================================  ============  =======  ==========================================
 Folder                             Revision      Clock    Built from
@@ -44,15 +58,31 @@ Folder                             Revision      Clock    Built from
                                                           ``8_peak.spef``, ``8_peak.gds``
 ``build/cre/handoff/fast/``        1.3 fast      909 ps   ``build/fast/9_round2.odb``,
                                                           ``9_round2.spef``, ``9_round2.gds``
+``build/cre/handoff/metal_base/``  1.4 base      1000 ps  ``build/metal/base/11_metal.odb``,
+                                                          ``11_metal.spef``, ``11_metal.gds``
+``build/cre/handoff/metal_eco/``   1.4 ECO       952 ps   ``build/metal/eco/11_metal.odb``,
+                                                          ``11_metal.spef``, ``11_metal.gds``
 =================================  ============  =======  ==========================================
 
-=========  ===============================  ========================
-Grade      Database                         Sign-off configuration
-=========  ===============================  ========================
-1.00 GHz   1.1 base, ``peak/base/8_peak``   ``cre_peak``
-1.05 GHz   1.1 ECO, ``peak/eco/8_peak``     ``cre_eco_peak``
-1.10 GHz   1.3 fast, ``fast/9_round2``      ``cre_fast``
-=========  ===============================  ========================
+Software tells a metal revision 1 part by ``PARAMS[11:8]``, which reads 1
+there and 0 in every other part. The grades of release 1.4 take these
+databases:
+
+=========  ================================================  ========================  ==============
+Grade      Database                                          Sign-off configuration    ``PARAMS``
+=========  ================================================  ========================  ==============
+1.00 GHz   1.4 metal revision 1 on the spare base,           ``cre_metal``             ``0x00000102``
+           ``metal/base/11_metal``
+1.05 GHz   1.4 metal revision 1 on the spare ECO base,       ``cre_eco_metal``         ``0x00000102``
+           ``metal/eco/11_metal``
+1.10 GHz   1.3 fast, ``fast/9_round2``                       ``cre_fast``              ``0x00000002``
+=========  ================================================  ========================  ==============
+
+Every part before release 1.4 reads ``0x00000002`` too, and the one-lane
+derivative reads ``0x00000001`` at both of its grades. The 1.1 databases of the
+1.00 and 1.05 GHz grades (``peak/base/8_peak`` and ``peak/eco/8_peak``, signed
+off by ``cre_peak`` and ``cre_eco_peak``) stay as they are for chips that keep
+metal revision 0.
 
 Each folder holds the same files, written from that revision's routed database
 and its own extraction:
@@ -63,7 +93,8 @@ View                          Use
 ``cre_top.gds``               layout, merged with the kit's cells and the SRAM abstracts
 ``cre_top.lef``               abstract for placement and routing at the top
 ``cre_top_{ss,tt,ff}.lib``    timing views, one for each corner (libraries
-                              ``cre_top_base_ss`` to ``cre_top_peak_eco_ff``)
+                              ``cre_top_base_ss`` to ``cre_top_metal_eco_ff``,
+                              named by folder and corner)
 ``cre_top.v``                 routed netlist with scan stitched, without fill, decap
                               and tap cells
 ``cre_top_physical.v``        the same with every cell and the power pins
@@ -96,6 +127,8 @@ than 6 ps or when a group or corner is missing. On the current views every
 group agrees within 1.2 ps, except the setup of the register port's inputs,
 which the views read up to 4.7 ps below flat timing. The run record
 *Hand-off views and their read-back* gives the figures.
+``make handoff-check-metal`` reads back the views of the two metal-fix
+folders in the same way. It has not yet been run on them.
 
 Placement and pins
 ------------------

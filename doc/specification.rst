@@ -574,6 +574,111 @@ are stitched by location after global placement: fifteen on ``clk`` and one on
 their test enable, and ``scan_en`` has its own buffer tree. In shift mode both
 clocks run at 10 ns in phase.
 
+The spare flops of release 1.4 (``spare_NN_flop``, section *Spare cells*) are
+scan flops of the chains' type, but they are on no chain and no clock unless
+a metal fix uses one. A fix that uses a spare flop must connect its clock pin
+to a leaf of the ``clk`` or ``clk_reg`` tree and stitch it into a chain of
+that clock, and the clock tree and scan shift checks must then be run again
+on the fixed layout.
+
+Spare cells
+-----------
+
+From release 1.4 the layouts of the two-lane block's 1.00 and 1.05 GHz grades
+carry spare cells, so that a change of function can be made in the metal
+layers alone and a respin reuses the base-layer masks. Each spare-cell base is
+a routed revision of release 1.1 with the spare set added, and metal
+revision 1 (section *Synthesis and residual*) is wired from it. The set was
+planned from the floorplan and a generic mix before that change was written,
+and a metal-only fix may use only the cells that the set holds.
+
+The set is 60 clusters of 14 cells, 840 cells in all, which is 0.97% of the
+86,392 instances of the 1.1 base revision. Every cluster holds the same mix,
+all LVT like the logic around it:
+
+===========  =====  ==============================================================
+Cell         Count  Use
+===========  =====  ==============================================================
+``INVx2``    2      the complement of a signal or of a gate's output
+``BUFx4``    2      a strong driver for a load that new logic takes over
+``NAND2x1``  2      the cheapest complete gate, two so that one cluster can build a
+                    small function with its inverters
+``NOR2x1``   2      the same for the other polarity
+``AOI21x1``  1      an AND-OR term in one stage
+``OAI21x1``  1      an OR-AND term in one stage
+``AOI22x1``  1      a two-way select or two product terms
+``XOR2x1``   1      a compare or a parity bit
+``SDFHx1``   1      a register, the chains' own scan flop, so that a fix that needs
+                    one keeps full scan
+``TIELOx1``  1      the low level on every input of the cluster
+===========  =====  ==============================================================
+
+A cell is named ``spare_NN_ROLE``, where ``NN`` is the cluster (00 to 59) and
+``ROLE`` one of ``inv0``, ``inv1``, ``buf0``, ``buf1``, ``nand0``, ``nand1``,
+``nor0``, ``nor1``, ``aoi21``, ``oai21``, ``aoi22``, ``xor``, ``flop`` and
+``tie``. The tie net of cluster ``NN`` is ``spare_NN_low``.
+
+The clusters are divided among the four logic regions outside the macro
+field by their logic cell count, so that a change finds more spares where the
+logic is dense. The read channels between the macro columns get none. The
+spare stage (``eco/spare.tcl``) counts every logic cell of the routed 1.1
+revision at its origin, gives each region its share of the 60 clusters
+rounded down, and gives the clusters left over to the largest remainders. Each
+region's clusters are then laid on a grid whose pitch is the square root of
+the region's area over its cluster count, in rows about one pitch apart, with
+the clusters of a row spread evenly along it. The counts below are those of
+the base revision, and the ECO revision differs by at most three cells a
+region:
+
+==============  ===========  ===========  ========  ====  ===========  ==========
+Region          Logic cells  Share of 60  Clusters  Rows  Area (um^2)  Pitch (um)
+==============  ===========  ===========  ========  ====  ===========  ==========
+``west``        32,405       29.99        30        9     9,436        17.7
+``north_west``  5,619        5.20         5         2     1,437        17.0
+``north_east``  10,269       9.50         10        2     3,924        19.8
+``east``        16,535       15.30        15        7     4,431        17.2
+total           64,828       60           60              19,229
+==============  ===========  ===========  ========  ====  ===========  ==========
+
+The cells of a cluster start side by side on the row of their grid point and
+are then legalized into free sites with every other cell locked, so no cell of
+the routed design moves. Every input of a cluster and the output of its tie
+cell are on the cluster's tie net, and every output is left open. The flop's
+clock, data, scan input and scan enable are tied low like any other input, and
+the flop is on no chain. The tie nets are routed from M2 up, so that a later
+fix can lift an input off its tie without touching M1. The stage stops if a
+cell of the routed design moved, a net has no wires, the router leaves a
+fault, a tie net has an M1 wire, or setup or hold slack is negative at SS or
+FF.
+
+On both revisions the set adds 98.0 um^2 of cell area, 1.63 um^2 a cluster.
+The utilization of the core without the macros by standard cells (taps
+included, fill and decap left out) rises from 52.36% to 52.76% on the base
+revision and from 52.37% to 52.76% on the ECO revision. The die area is
+unchanged. The worst setup and hold slack at SS and FF are the same before and
+after the stage on both revisions.
+
+``make spare-check`` holds both spare bases to this plan, and ``make
+spare-check-bad`` shows it failing on a set with four faults. The check counts
+each logic cell at its centre rather than its origin, so its shares differ a
+little from the stage's:
+
+================================  ==========================================  ==============================
+Rule                              Limit                                       Both spare bases
+================================  ==========================================  ==============================
+clusters and cells                60 and 840, the mix above, LVT only         60 and 840
+grid pitch of each region         15 to 21 um                                 17.0 to 19.8 um
+distance between cluster centres  at least 10 um                              11.4 um or more
+cell to its cluster centre        at most 6 um                                5.7 um or less
+clusters of each region           within one of the region's share            30, 5, 10 and 15 against
+                                                                              29.9, 5.2, 9.6 and 15.3
+macro field and read channels     no cluster centre and no spare cell         none
+inputs                            on the cluster's tie net, which reaches     every input
+                                  no other cell
+outputs                           open                                        every output
+scan chains                       no spare flop on a chain                    none
+================================  ==========================================  ==============================
+
 Budgets
 -------
 
