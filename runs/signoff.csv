@@ -89,3 +89,18 @@ cre_peak,setup_slack_ns,0.06192
 cre_peak,synth_cells,71780
 cre_peak,timed_endpoints,54828
 cre_peak,wire_length_um,891432
+cre_spare,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_spare,bench_pixels_per_lane_cycle,1
+cre_spare,bench_tile_latency_cycles,246
+cre_spare,cell_area_um2,12858.7
+cre_spare,core_area_um2,37353.4
+cre_spare,die_area_um2,39077.8
+cre_spare,excepted_endpoints,0
+cre_spare,exceptions,2
+cre_spare,hold_slack_ns,0.009919
+cre_spare,period_ns,1
+cre_spare,power_mw,132.804
+cre_spare,setup_slack_ns,0.062718
+cre_spare,synth_cells,71780
+cre_spare,timed_endpoints,54828
+cre_spare,wire_length_um,892152
