@@ -44,6 +44,21 @@ cre_eco_peak,setup_slack_ns,0.035584
 cre_eco_peak,synth_cells,71780
 cre_eco_peak,timed_endpoints,54828
 cre_eco_peak,wire_length_um,891433
+cre_eco_spare,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_eco_spare,bench_pixels_per_lane_cycle,1
+cre_eco_spare,bench_tile_latency_cycles,246
+cre_eco_spare,cell_area_um2,12859.8
+cre_eco_spare,core_area_um2,37353.4
+cre_eco_spare,die_area_um2,39077.8
+cre_eco_spare,excepted_endpoints,0
+cre_eco_spare,exceptions,2
+cre_eco_spare,hold_slack_ns,0.009919
+cre_eco_spare,period_ns,0.952
+cre_eco_spare,power_mw,137.108
+cre_eco_spare,setup_slack_ns,0.035583
+cre_eco_spare,synth_cells,71780
+cre_eco_spare,timed_endpoints,54828
+cre_eco_spare,wire_length_um,892151
 cre_fast,bench_halfrate_pixels_per_lane_cycle,0.5111
 cre_fast,bench_pixels_per_lane_cycle,1
 cre_fast,bench_tile_latency_cycles,246
