@@ -13,7 +13,8 @@ MASK_DIFF = klayout -zz -r scripts/mask_diff.py -rd flow_home=$(FLOW_HOME)
 define metal_fix
 $(METAL_DIR)/$(1)/paths_before.txt: $(SPARE_DIR)/$(1)/10_spare.odb eco/metal_paths.tcl
 	@mkdir -p $(METAL_DIR)/$(1)
-	@$(LAYOUT_ENV) PERIOD=$(2) PATHS_DB=$(SPARE_DIR)/$(1)/10_spare PATHS_OUT=$$@ $(PNR_RUN) eco/metal_paths.tcl >$(METAL_DIR)/$(1)/paths_before.log 2>&1 || \
+	@$(LAYOUT_ENV) PERIOD=$(2) PATHS_DB=$(SPARE_DIR)/$(1)/10_spare PATHS_OUT=$$@ \
+	    $(PNR_RUN) eco/metal_paths.tcl >$(METAL_DIR)/$(1)/paths_before.log 2>&1 || \
 	    { tail -n 20 $(METAL_DIR)/$(1)/paths_before.log; echo "metal: slack of the joined nets failed"; exit 1; }
 
 $(METAL_DIR)/$(1)/patch.txt: $(METAL_DIR)/$(1)/paths_before.txt scripts/metal_patch.py scripts/eco_cones.py
@@ -26,7 +27,8 @@ $(STAMPS)/metal_$(1).hash: FORCE $(METAL_DIR)/$(1)/patch.txt
 
 $(METAL_DIR)/$(1)/11_metal.odb: THREADS = $(LAYOUT_THREADS)
 $(METAL_DIR)/$(1)/11_metal.odb: $(STAMPS)/metal_$(1).hash
-	@echo "eco: metal-only fix on $(SPARE_DIR)/$(1)/10_spare.odb at $(2) ps, $$(THREADS) threads, log in $(METAL_DIR)/$(1)/metal.log"
+	@echo "eco: metal-only fix on $(SPARE_DIR)/$(1)/10_spare.odb at $(2) ps, $$(THREADS) threads," \
+	    "log in $(METAL_DIR)/$(1)/metal.log"
 	@start=$$$$(date +%s); \
 	$(LAYOUT_ENV) PERIOD=$(2) METAL_BASE=$(SPARE_DIR)/$(1)/10_spare METAL_OUT=$(METAL_DIR)/$(1)/11_metal \
 	    METAL_PATCH=$(METAL_DIR)/$(1)/patch.txt $(PNR_RUN) eco/metal.tcl >$(METAL_DIR)/$(1)/metal.log 2>&1 || \
@@ -35,7 +37,8 @@ $(METAL_DIR)/$(1)/11_metal.odb: $(STAMPS)/metal_$(1).hash
 	@grep -v '^net \|^slack ' $(METAL_DIR)/$(1)/11_metal_report.txt
 
 $(METAL_DIR)/$(1)/paths_after.txt: $(METAL_DIR)/$(1)/11_metal.odb eco/metal_paths.tcl
-	@$(LAYOUT_ENV) PERIOD=$(2) PATHS_DB=$(METAL_DIR)/$(1)/11_metal PATHS_OUT=$$@ $(PNR_RUN) eco/metal_paths.tcl >$(METAL_DIR)/$(1)/paths_after.log 2>&1 || \
+	@$(LAYOUT_ENV) PERIOD=$(2) PATHS_DB=$(METAL_DIR)/$(1)/11_metal PATHS_OUT=$$@ \
+	    $(PNR_RUN) eco/metal_paths.tcl >$(METAL_DIR)/$(1)/paths_after.log 2>&1 || \
 	    { tail -n 20 $(METAL_DIR)/$(1)/paths_after.log; echo "metal: slack of the joined nets failed"; exit 1; }
 
 $(METAL_DIR)/$(1)/11_metal.gds: $(METAL_DIR)/$(1)/11_metal.odb scripts/gds_merge.py
@@ -108,8 +111,10 @@ metal-masks-bad: $(SPARE_DIR)/base/10_spare.gds $(PEAK_BASE_DIR)/8_peak.gds
 	@echo "metal-masks-bad: the comparison failed as it should"
 
 # Hand-off views of both metal-fix revisions and their read-back
-$(eval $(call handoff_views,metal_base,$(METAL_DIR)/base/11_metal.odb,$(METAL_DIR)/base/11_metal.spef,$(METAL_DIR)/base/11_metal.gds,$(HANDOFF_PERIOD)))
-$(eval $(call handoff_views,metal_eco,$(METAL_DIR)/eco/11_metal.odb,$(METAL_DIR)/eco/11_metal.spef,$(METAL_DIR)/eco/11_metal.gds,$(ECO_PERIOD)))
+METAL_BASE_FIX = $(METAL_DIR)/base/11_metal
+METAL_ECO_FIX = $(METAL_DIR)/eco/11_metal
+$(eval $(call handoff_views,metal_base,$(METAL_BASE_FIX).odb,$(METAL_BASE_FIX).spef,$(METAL_BASE_FIX).gds,$(HANDOFF_PERIOD)))
+$(eval $(call handoff_views,metal_eco,$(METAL_ECO_FIX).odb,$(METAL_ECO_FIX).spef,$(METAL_ECO_FIX).gds,$(ECO_PERIOD)))
 
 .PHONY: handoff-metal handoff-check-metal release-1.4-checks
 
