@@ -131,7 +131,7 @@ cases:
 
 # Sign-off
 # make signoff signs off release 1.4: release 1.3's four configurations as make signoff RELEASE=1.3 does, and
-# beside them both spare-cell bases and both metal-fix revisions, each group followed by the project's own
+# after them both spare-cell bases and both metal-fix revisions, each group followed by the project's own
 # checks, which run even where sign-off fails, and the equivalence proofs of every ECO netlist. RELEASE=1.3 signs
 # off release 1.3 alone: both revisions of release 1.1's functional ECO, the 1.10 GHz grade and the one-lane
 # derivative. RELEASE=1.2 signs off release 1.2, with the derivative's routed layout before its read-back round,
@@ -199,15 +199,12 @@ signoff-metal: all
 	done; \
 	exit $$status
 
-# The two groups run side by side, since each takes about two hours on 8 threads. Release 1.3's group writes its
-# log to a file, which is shown when both have ended.
+# The groups run one after the other. Two sign-off runs side by side, with the own checks beside them, ran out of
+# the machine's 47 GB.
 signoff-1.4: all
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.3 >$(BUILD)/signoff_1.3.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
-	wait $$first || status=1; \
-	echo "== release 1.3's configurations, from $(BUILD)/signoff_1.3.log"; \
-	cat $(BUILD)/signoff_1.3.log; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one
