@@ -29,6 +29,21 @@ cre_eco,setup_slack_ns,0.035903
 cre_eco,synth_cells,71418
 cre_eco,timed_endpoints,54688
 cre_eco,wire_length_um,875817
+cre_eco_metal,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_eco_metal,bench_pixels_per_lane_cycle,1
+cre_eco_metal,bench_tile_latency_cycles,246
+cre_eco_metal,cell_area_um2,12859.8
+cre_eco_metal,core_area_um2,37353.4
+cre_eco_metal,die_area_um2,39077.8
+cre_eco_metal,excepted_endpoints,0
+cre_eco_metal,exceptions,2
+cre_eco_metal,hold_slack_ns,0.009962
+cre_eco_metal,period_ns,0.952
+cre_eco_metal,power_mw,137.109
+cre_eco_metal,setup_slack_ns,0.03565
+cre_eco_metal,synth_cells,72264
+cre_eco_metal,timed_endpoints,54828
+cre_eco_metal,wire_length_um,892372
 cre_eco_peak,bench_halfrate_pixels_per_lane_cycle,0.5111
 cre_eco_peak,bench_pixels_per_lane_cycle,1
 cre_eco_peak,bench_tile_latency_cycles,246
