@@ -89,6 +89,21 @@ cre_fast,setup_slack_ns,0.013679
 cre_fast,synth_cells,71780
 cre_fast,timed_endpoints,54828
 cre_fast,wire_length_um,891459
+cre_metal,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_metal,bench_pixels_per_lane_cycle,1
+cre_metal,bench_tile_latency_cycles,246
+cre_metal,cell_area_um2,12858.7
+cre_metal,core_area_um2,37353.4
+cre_metal,die_area_um2,39077.8
+cre_metal,excepted_endpoints,0
+cre_metal,exceptions,2
+cre_metal,hold_slack_ns,0.009926
+cre_metal,period_ns,1
+cre_metal,power_mw,132.805
+cre_metal,setup_slack_ns,0.061964
+cre_metal,synth_cells,72264
+cre_metal,timed_endpoints,54828
+cre_metal,wire_length_um,892365
 cre_one_lane,bench_halfrate_pixels_per_lane_cycle,0.5111
 cre_one_lane,bench_pixels_per_lane_cycle,1
 cre_one_lane,bench_tile_latency_cycles,246
