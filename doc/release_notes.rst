@@ -15,7 +15,50 @@ Release 1.4
 Release 1.4 gives the 1.00 and 1.05 GHz products of the two-lane block the
 function change of metal revision 1 (*Computed-reference engine interface*,
 section *Metal revision 1*), made in the metal layers alone on spare-cell bases
-of the two 1.1 revisions.
+of the two 1.1 revisions. A residual clipped at +1023 is flagged positive at
+every threshold, and ``PARAMS[11:8]`` reads 1. The 1.10 GHz grade and the
+one-lane derivative keep release 1.3's function and layouts.
+
+The spare-cell bases (``eco/spare.tcl``, ``make spare``, runs C1 and C2) are
+what a new tapeout of each 1.1 revision would carry: 60 clusters of 14 cells,
+840 cells in all (0.97% of the 1.1 base revision's 86,392 instances, 98.0 um2),
+laid by region cell count on grids of 17.0 to 19.8 um outside the macro field
+(*Computed-reference engine specification*, section *Spare cells*). Their
+inputs are tied low, their outputs are open, and nothing else moved.
+``signoff/cre_spare.toml`` and ``cre_eco_spare.toml`` hold them to the 1.1
+databases' logic, pins, pin order, outline, placement and clock tree with the
+spares excepted, and ``make spare-check`` is the set's own check.
+
+The metal-only fix (``eco/metal.tcl``, ``make metal``, runs W2 and W3) uses
+eight spare cells of three clusters on each base: an OAI21 and a buffer in each
+lane, an inverter more in lane 1, and three gates that widen the decode of
+``ID``'s bit 8 to ``PARAMS``. It moves 27 pins, routes 22 nets again on M2 to
+M7, and changes no cell. ``scripts/metal_patch.py`` finds the patch on each base
+by query, with the slack of the joined nets read first (design review finding
+M4), and both netlists were proved equal to metal revision 1's RTL. The fix
+changes the masks of M2 to M7 and V1 to V6 only (``make metal-masks``). The
+flow's worst setup slack did not change (+48.4 ps at 1000 ps, +32.1 ps at
+952 ps), and the narrowest new path, from lane 0's sign through the new gate
+into the flagged count, keeps +57.8 ps at 952 ps. ``runs/spare_metal.rst``
+has the figures.
+
+The sign-off command's frozen check counts each new V1 via's M1 pad as an M1
+change, so the M1 item of both metal-fix configurations stands in
+``signoff/pending`` as a tool row, and those two configurations end ``SIGNOFF
+OPEN``. The mask comparison shows the M1 mask unchanged.
+
+The testbench of metal revision 1 adds the run ``test=metal``, shown failing
+on release 1.1's RTL (``make test-metal``). The sign-off command takes at most
+12 runs a design file, so the numerics run carries the rounding case.
+
+Open in release 1.4:
+
+* The frozen M1 item of ``cre_metal`` and ``cre_eco_metal`` (tool row above).
+* No fix has used a spare flop, so joining one to a clock leaf and a chain
+  (finding M1) is untested.
+* At the read data bit that ``PARAMS[8]`` joins, hold slack fell by 2.5 ps
+  (to +23.9 ps at FF), since the new decode is faster than the one it
+  replaces. The plan expected hold to improve on every changed path.
 
 Release 1.3
 -----------

@@ -39,10 +39,15 @@ N1     59,493 cells, 11,230 fl.  placement   +55.0     0       not timed   0    
 N2     as N1                     routing     +33.6     0       +9.8        0         0      67.6%  232.362 x 154.980   251 s    8
 F1     as P2, base as P3         ECO 2       +8.6 f    0       +10.2       not read  0      68.5%  242.028 x 161.460   19 s     8
 R3     as N1, base as N2         read-back   +33.6     0       +9.8        not read  0      67.6%  232.362 x 154.980   34 s     8
+C1     as P2, base as P4         spares      +48.5 k   0       +10.2       not read  0      69.0%  242.028 x 161.460   18 s     4
+C2     as P2, base as P5         spares      +32.1     0       +10.2       not read  0      69.0%  242.028 x 161.460   19 s     4
+W1     metal rev. 1, base C1     metal fix   +15.0 k   0       +10.2       not read  0      69.0%  242.028 x 161.460   17 s     4
+W2     metal rev. 1, base C1     metal fix   +48.4 k   0       +10.2       not read  0      69.0%  242.028 x 161.460   24 s     4
+W3     metal rev. 1, base C2     metal fix   +32.1     0       +10.2       not read  0      69.0%  242.028 x 161.460   22 s     4
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. An ``f`` marks slack
-at the 1.10 GHz grade's period of 909 ps. DRC is the router's
+at the 1.10 GHz grade's period of 909 ps, and a ``k`` at the base revision's period of 1000 ps. DRC is the router's
 count of faults left. Runtime is the sum of the stages that the run redid. The outline of L5 and later is that of
 L2, though the macro field inside it moved.
 
