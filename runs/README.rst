@@ -164,6 +164,14 @@ S18    ``d850c3a``  P2 on L13    1.1 base PASS, release bars      +61.9       +9
 S18    ``d850c3a``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
 S18    ``d850c3a``  F1 on P3     fast PASS at 909 ps, release     +13.7       +9.9       pass
 S18    ``d850c3a``  R3 on N2     one lane PASS, release bars      +38.5       +9.8       pass
+S19    working      C1 on P2     spare PARTIAL, 7 checks run      +62.7       +9.9       not run
+S20    working      W2 on C1     metal fix FAIL: frozen M1 only   not run     not run    not run
+S21    working      C1 on P2     spare FAIL: record               +62.7       +9.9       FAIL
+S22    working      C1 on P2     spare PASS, record               +62.7       +9.9       pass
+S23    working      C2 on P3     spare ECO PASS at 952, record    +35.6       +9.9       pass
+S24    working      W2 on C1     lost: out of memory              not read    not read   not read
+S25    working      W3 on C2     metal ECO OPEN at 952, record    +35.7       +10.0      pass
+S26    working      W2 on C1     metal OPEN, record               +62.0       +9.9       pass
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -245,3 +253,10 @@ S18 is the release 1.3 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a
 release bars (``SIGNOFF PASS cre_peak``, ``cre_eco_peak``, ``cre_fast`` and ``cre_one_lane``, 30 passed each),
 and every own check and equivalence proof passed. ``release_1_3.rst`` has the figures and hashes.
 
+S19 to S26 are the first runs of release 1.4's four configurations, in the working tree from commit ``91535b6``
+on. S19 ran the frozen, structure, equivalence and timing groups of ``cre_spare`` on C1, and S20 the frozen check
+of ``cre_metal`` on W2, which failed its M1 item only: the check counts each new V1 via's M1 pad as an M1 change.
+That item stands in ``signoff/pending`` as a tool row from then on. S21, the whole ``cre_spare``, passed all but
+the record, and the own checks failed on the 60 spare flops, which the checks now name. S22, S23, S25 and S26
+wrote the four rows of ``signoff.csv``. S24 ran beside S23 and the own checks of the four layouts, and the kernel
+ended it when the machine ran out of memory. ``spare_metal.rst`` has the figures.

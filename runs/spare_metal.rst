@@ -185,7 +185,38 @@ mask comparison stands in for it.
 Sign-off
 --------
 
-SIGNOFF_LINES
+Each configuration was signed off in the working tree with ``--record``, which
+wrote its row of ``signoff.csv`` (runs S22, S23, S25 and S26)::
+
+    SIGNOFF PASS cre_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cre_eco_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cre_eco_metal (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cre_metal (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================  =================  =================  =================  =================
+Figure                     C1                 C2                 W2                 W3
+=========================  =================  =================  =================  =================
+configuration              ``cre_spare``      ``cre_eco_spare``  ``cre_metal``      ``cre_eco_metal``
+period                     1000 ps            952 ps             1000 ps            952 ps
+setup slack at SS          +62.7 ps           +35.6 ps           +62.0 ps           +35.7 ps
+hold slack at FF           +9.9 ps            +9.9 ps            +9.9 ps            +10.0 ps
+power on the workload      132.8 mW           137.1 mW           132.8 mW           137.1 mW
+placed cells               87,232             87,244             87,232             87,244
+nets rerouted (frozen)     not read           not read           23                 23
+=========================  =================  =================  =================  =================
+
+The only open item of both metal-fix revisions is the frozen M1 item. Base
+layers, pins, pin order, outline and clock tree passed with 0 changes, and the
+sign-off command's equivalence, structure, slack, DRC, LVS, routing and
+gate-level simulation passed. ``make release-1.4-checks`` then passed: the own
+checks of all four layouts (scan shift through all 16 chains, clock insertion
+320.2 / 186.0 ps and skew 36.4 / 22.8 ps at SS / FF, SLVT 6.43 and 6.44%,
+floorplan and pins), the spare check of both bases, the mask comparison of
+both fixes, and the read-back of both fixes' hand-off views at every corner
+(worst difference 4.7 ps, on the register port's input setup at SS, against a
+tolerance of 6 ps). An earlier run of ``cre_metal`` (S24), side by side with
+``cre_eco_metal`` and the own checks, was ended by the kernel when the machine
+ran out of memory.
 
 What was not checked
 --------------------
