@@ -27,7 +27,10 @@ flagged pixel count (*Computed-reference engine interface*, section *Metal
 revision 1*). Pins, pin order, outline and clock tree are the same as release
 1.1's, so a chip built around release 1.1 takes release 1.4 unchanged at the
 top. Only the consumers of the residual flags and of the record, and software
-that reads ``PARAMS``, see the change. Release 1.4 is not yet signed off.
+that reads ``PARAMS``, see the change. The sign-off of both metal-fix
+revisions is open on one item of the sign-off command's frozen check, which
+counts each new V1 via's M1 pad as an M1 change. The M1 mask itself is
+unchanged (*Spare-cell bases and metal-only fix*, a run record).
 
 Every later revision is made on the routed database of an earlier one. The base
 revision (1.00 GHz) and the ECO revision (1.05 GHz) of release 1.0 differ only
@@ -128,7 +131,9 @@ group agrees within 1.2 ps, except the setup of the register port's inputs,
 which the views read up to 4.7 ps below flat timing. The run record
 *Hand-off views and their read-back* gives the figures.
 ``make handoff-check-metal`` reads back the views of the two metal-fix
-folders in the same way. It has not yet been run on them.
+folders in the same way. On the views of runs W2 and W3 every group agreed
+within 4.7 ps, the largest difference again on the setup of the register
+port's inputs at SS.
 
 Placement and pins
 ------------------

@@ -153,3 +153,19 @@ release-1.4-checks: spare metal
 	done; \
 	if [ -n "$$failed" ]; then echo "release-1.4-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "release-1.4-checks: PASS"
+
+# Show the floorplan check failing on spare flops outside the named pattern
+# The pattern names the flops of clusters 00 to 09 alone, so the other 50 spare flops must fail the chain check.
+.PHONY: spare-flops-bad
+
+spare-flops-bad: $(SPARE_DIR)/base/10_spare.odb
+	@mkdir -p $(SPARE_DIR)/base/checks/bad_pattern
+	@if $(MAKE) --no-print-directory floorplan-final CHECK_DEF=$(SPARE_DIR)/base/10_spare.def \
+	    CHECKS_DIR=$(SPARE_DIR)/base/checks/bad_pattern SPARE_FLOPS='spare_0*_flop' CHAIN_SPREAD=36 \
+	    >$(SPARE_DIR)/base/checks/bad_pattern/check.log 2>&1; then \
+	    echo "spare-flops-bad: the check passed 50 spare flops outside the pattern"; exit 1; fi
+	@grep -q '^FAIL scan chains: 50 scan flops on no chain' $(SPARE_DIR)/base/checks/bad_pattern/floorplan.txt || \
+	    { tail -n 5 $(SPARE_DIR)/base/checks/bad_pattern/floorplan.txt; \
+	      echo "spare-flops-bad: the check failed for another reason"; exit 1; }
+	@grep 'spare flops\|^FAIL' $(SPARE_DIR)/base/checks/bad_pattern/floorplan.txt
+	@echo "spare-flops-bad: the check failed as it should"
