@@ -23,7 +23,7 @@ include tools/tools.mk
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
 all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak fast handoff-fast one-lane spare metal \
-     handoff-metal doc-pictures
+     metal-synth handoff-metal doc-pictures
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
