@@ -51,9 +51,24 @@ The testbench of metal revision 1 adds the run ``test=metal``, shown failing
 on release 1.1's RTL (``make test-metal``). The sign-off command takes at most
 12 runs a design file, so the numerics run carries the rounding case.
 
+Run S27, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit ``a9b78a5``, gave ``SIGNOFF PASS`` for ``cre_peak``, ``cre_eco_peak``,
+``cre_fast``, ``cre_one_lane``, ``cre_spare`` and ``cre_eco_spare`` (30 passed
+each) under the release bars, and rebuilt every database of releases 1.0 to 1.3
+byte for byte. It failed ``cre_metal`` and ``cre_eco_metal``, because ``make
+all`` did not yet build metal revision 1's patched copy and synthesis, which
+their design files name. Commit ``170f167`` adds them to ``make all``, and run
+S28 signed both configurations off again in S27's checkout under the release
+bars: every item but the frozen M1 item passed (``runs/release_1_4.rst``).
+
 Open in release 1.4:
 
-* The frozen M1 item of ``cre_metal`` and ``cre_eco_metal`` (tool row above).
+* The frozen M1 item of ``cre_metal`` and ``cre_eco_metal`` (tool row above),
+  so neither gives ``SIGNOFF PASS``.
+* ``make signoff`` was not run whole on commit ``170f167``.
+* The spare and metal-fix scripts repeat the other ECO scripts' loading of the
+  database and their timing at both corners, which stay as they are so that
+  earlier releases rebuild byte for byte.
 * No fix has used a spare flop, so joining one to a clock leaf and a chain
   (finding M1) is untested.
 * At the read data bit that ``PARAMS[8]`` joins, hold slack fell by 2.5 ps

@@ -172,6 +172,16 @@ S23    working      C2 on P3     spare ECO PASS at 952, record    +35.6       +9
 S24    working      W2 on C1     lost: out of memory              not read    not read   not read
 S25    working      W3 on C2     metal ECO OPEN at 952, record    +35.7       +10.0      pass
 S26    working      W2 on C1     metal OPEN, record               +62.0       +9.9       pass
+S27    ``a9b78a5``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
+S27    ``a9b78a5``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
+S27    ``a9b78a5``  F1 on P3     fast PASS at 909 ps, release     +13.7       +9.9       pass
+S27    ``a9b78a5``  R3 on N2     one lane PASS, release bars      +38.5       +9.8       pass
+S27    ``a9b78a5``  C1 on P2     spare PASS, release bars         +62.7       +9.9       pass
+S27    ``a9b78a5``  C2 on P3     spare ECO PASS at 952, release   +35.6       +9.9       pass
+S27    ``a9b78a5``  W2 on C1     metal FAIL: no patched copy      not read    not read   pass
+S27    ``a9b78a5``  W3 on C2     metal ECO FAIL: no patched copy  not read    not read   pass
+S28    ``a9b78a5``  W2 on C1     metal FAIL: frozen M1, release   +62.0       +9.9       as S27
+S28    ``a9b78a5``  W3 on C2     metal ECO FAIL: frozen M1, rel.  +35.7       +10.0      as S27
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -260,3 +270,10 @@ That item stands in ``signoff/pending`` as a tool row from then on. S21, the who
 the record, and the own checks failed on the 60 spare flops, which the checks now name. S22, S23, S25 and S26
 wrote the four rows of ``signoff.csv``. S24 ran beside S23 and the own checks of the four layouts, and the kernel
 ended it when the machine ran out of memory. ``spare_metal.rst`` has the figures.
+
+S27 is the release 1.4 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``a9b78a5``. It passed release 1.3's four configurations and both spare bases under the release bars and rebuilt
+the databases of releases 1.0 to 1.3 and of C1, C2, W2 and W3 byte for byte, but signed off both metal fixes before
+their patched copy existed, since ``make all`` did not build it. Commit ``170f167`` adds it to ``make all``. S28
+built the copy in S27's checkout and ran both metal-fix configurations under the release bars again: only the
+frozen M1 item of the tool row failed. ``release_1_4.rst`` has the figures and hashes.
