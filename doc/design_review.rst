@@ -381,9 +381,10 @@ with both lanes clipping in one beat.
        on any M1 wire of a rerouted net. ``make metal-masks`` compares the
        merged shapes of every layer of the spare base's GDS and the fix's
        and finds only M2 to M7 and V1 to V6 changed, M1 unchanged. The
-       sign-off command's frozen item for M1 counts the M1 pad of each new V1
-       via as a change, so it stays open in ``signoff/pending`` as a fault of
-       the tool, with the mask comparison standing in.
+       sign-off command's frozen item for M1 counts the V1 vias of a net too,
+       so each metal-fix configuration lists under ``except``, with the
+       reason, the nets whose V1 vias differ, and only those: the check fails
+       on a listed name that matches no change.
    * - M4
      - The nearest cluster can be 18 to 20 um away, so the flag goes out and
        back over up to 40 um, the second lane may need a farther cluster, the

@@ -42,10 +42,13 @@ flow's worst setup slack did not change (+48.4 ps at 1000 ps, +32.1 ps at
 into the flagged count, keeps +57.8 ps at 952 ps. ``runs/spare_metal.rst``
 has the figures.
 
-The sign-off command's frozen check counts each new V1 via's M1 pad as an M1
-change, so the M1 item of both metal-fix configurations stands in
-``signoff/pending`` as a tool row, and those two configurations end ``SIGNOFF
-OPEN``. The mask comparison shows the M1 mask unchanged.
+The sign-off command's frozen check holds the V1 vias of each net in its M1
+item, so each new via at a rewired pin, and each via that the router placed
+again on a rerouted net's pin, counts there. ``signoff/cre_metal.toml`` and
+``cre_eco_metal.toml`` list those nets (21 and 22) under ``except`` with the
+reason: the metal-only rule lets vias from V1 up change, no M1 wire of theirs
+changed, and the mask comparison shows the M1 mask unchanged. Until run S28
+the item stood in ``signoff/pending`` as a tool row.
 
 The testbench of metal revision 1 adds the run ``test=metal``, shown failing
 on release 1.1's RTL (``make test-metal``). The sign-off command takes at most
@@ -63,9 +66,8 @@ bars: every item but the frozen M1 item passed (``runs/release_1_4.rst``).
 
 Open in release 1.4:
 
-* The frozen M1 item of ``cre_metal`` and ``cre_eco_metal`` (tool row above),
-  so neither gives ``SIGNOFF PASS``.
-* ``make signoff`` was not run whole on commit ``170f167``.
+* ``make signoff`` has not yet been run whole on the commit that lists the
+  frozen exceptions.
 * The spare and metal-fix scripts repeat the other ECO scripts' loading of the
   database and their timing at both corners, which stay as they are so that
   earlier releases rebuild byte for byte.

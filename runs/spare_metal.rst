@@ -173,14 +173,24 @@ Every base layer and M1 are equal, and so are M8, M9 and their vias. ``make
 metal-masks-bad`` compares the 1.1 base revision's GDS with its spare base,
 whose new cells change the base layers, and the comparison fails naming them.
 
-The sign-off command's frozen check fails its M1 item on both fixes:
-``layer/M1: 21 changes: _012945_ (VIA12 new at 231.903 65.961), ...``. It
-counts each V1 via's M1 pad as an M1 shape. New V1 vias stand where the spare
-cells' pins are now reached, and the router placed the vias of every rerouted
-net again, some a few nm along the same pin. Every pad lies inside its cell
-pin, so the M1 mask is unchanged, as the comparison above shows. The item is
-listed in ``signoff/pending`` with a reason that starts with ``tool:``, and the
-mask comparison stands in for it.
+The sign-off command's frozen check, with no exception, fails its M1 item on
+both fixes: ``layer/M1: 21 changes: _012945_ (VIA12 new at 231.903 65.961),
+...`` (22 on the ECO revision). Its M1 item holds the V1 vias of each net as
+well as its M1 wires. New V1 vias stand where the spare cells' pins are now
+reached, the tie nets lose theirs there, and the router placed the vias of
+every rerouted net again, some up to about 0.1 um along the same pin. Every
+pad lies inside its cell pin, so the M1 mask is unchanged, as the comparison
+above shows, and the metal stage stops on any M1 wire of a rerouted net.
+
+Until run S28 the item stood in ``signoff/pending`` as a tool row. A
+comparison of the two DEF files that S28's frozen check wrote, by net, found
+V1 vias alone changed on 23 nets in each revision, and no M1 wire. Each
+metal-fix configuration now lists under ``except`` the nets that the check
+names (21 and 22 of those 23; at the other two pins a via stayed where it was
+and only changed net), with the reason. The check fails on a listed name
+that matches no change: the first trial, with all 23 names, failed so on
+``_013066_`` and ``peak_eco_n45`` in ``cre_metal`` and on ``_012945_`` in
+``cre_eco_metal``.
 
 Sign-off
 --------

@@ -46,4 +46,5 @@ reason = "the register port takes whole words only, so byte strobes, protection 
 start = "build/spare/base/10_spare.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1"]
-reason = "Metal revision 1 connects spare cells of the base in the layers above M1. Every cell stays where the spare-cell base has it, fill included, so the base layers are those of that revision, and the pins, pin order, outline, clock tree and M1 wires stay as they are. Wires on M2 to M7 and vias from V1 up change on the nets that the fix rewires, and on neighbours that the router moves to make room."
+except = ["_012945_", "_012947_", "_013065_", "_024389_", "_024390_", "_024393_", "_024397_", "_024398_", "_024405_", "_026765_", "metal_lane0_flag", "metal_lane1_flag", "metal_lane1_flag_n", "metal_params8_decode", "metal_params8_low", "metal_params8_pair", "net5320", "net5331", "spare_29_low", "spare_52_low", "spare_54_low"]
+reason = "Metal revision 1 connects spare cells of the base in the layers above M1. Every cell stays where the spare-cell base has it, fill included, so the base layers are those of that revision, and the pins, pin order, outline, clock tree and M1 wires stay as they are. Wires on M2 to M7 and vias from V1 up change on the nets that the fix rewires, and on neighbours that the router moves to make room. The M1 item also counts the V1 vias of a net, whose M1 pads lie inside the cells' M1 pins. The nets under except are those whose V1 vias differ, the only M1-layer change that the frozen check finds on them: the nets that the fix rewires gain or lose a via at each rewired pin, and the router puts the vias of each rerouted net again on the same pins, up to about 0.1 um from where they were. The metal-only rule lets vias from V1 up change. No M1 wire of these nets changed, and the mask comparison of the two GDS files (metal-masks) finds the merged M1 shapes equal."
