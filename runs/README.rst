@@ -182,6 +182,8 @@ S27    ``a9b78a5``  W2 on C1     metal FAIL: no patched copy      not read    no
 S27    ``a9b78a5``  W3 on C2     metal ECO FAIL: no patched copy  not read    not read   pass
 S28    ``a9b78a5``  W2 on C1     metal FAIL: frozen M1, release   +62.0       +9.9       as S27
 S28    ``a9b78a5``  W3 on C2     metal ECO FAIL: frozen M1, rel.  +35.7       +10.0      as S27
+S29    ``abdb128``  W2 on C1     metal PASS, release bars         +62.0       +9.9       as S27
+S30    ``abdb128``  W3 on C2     metal ECO PASS at 952, release   +35.7       +10.0      as S27
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -277,3 +279,9 @@ the databases of releases 1.0 to 1.3 and of C1, C2, W2 and W3 byte for byte, but
 their patched copy existed, since ``make all`` did not build it. Commit ``170f167`` adds it to ``make all``. S28
 built the copy in S27's checkout and ran both metal-fix configurations under the release bars again: only the
 frozen M1 item of the tool row failed. ``release_1_4.rst`` has the figures and hashes.
+
+S29 and S30 ran the sign-off command on ``cre_metal`` and ``cre_eco_metal`` under the release bars in S27's
+checkout, with the configurations of commit ``abdb128`` copied in, which list the nets whose V1 vias the fix
+changed under the frozen check's ``except`` and leave ``signoff/pending`` empty. Both passed (``SIGNOFF PASS
+cre_metal: 30 passed``, ``SIGNOFF PASS cre_eco_metal: 30 passed``), with ``frozen.except allows 21 changes`` and
+``22 changes`` on M1. Their layouts are those of S27 and S28.

@@ -1,5 +1,5 @@
-Release 1.4 sign-off (runs S27 and S28)
-=======================================
+Release 1.4 sign-off (runs S27 to S30)
+======================================
 
 Run S27 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
 commit ``a9b78a5``, with 8 threads and an empty build folder. Release 1.3's
@@ -52,6 +52,20 @@ there. Every other item passed, the record's figures among them. The mask
 comparison of S27 (``make metal-masks``) found the M1 mask unchanged, as in the
 working tree. ``make signoff`` was not run whole on commit ``170f167``.
 
+Commit ``abdb128`` lists by name, under the frozen check's ``except``, the nets
+whose V1 vias each metal fix changed, with the reason, and empties
+``signoff/pending`` (``spare_metal.rst`` has the derivation). Runs S29 and S30
+ran the sign-off command on both metal-fix configurations under the release
+bars again in S27's checkout, with that commit's two configurations copied in::
+
+    SIGNOFF PASS cre_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+        (frozen: 7 of 7 items passed; note: layer/M1: frozen.except allows 21 changes)
+    SIGNOFF PASS cre_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+        (frozen: 7 of 7 items passed; note: layer/M1: frozen.except allows 22 changes)
+
+Their figures are S28's: setup +62.0 ps and +35.7 ps at SS, hold +9.9 ps and
++10.0 ps at FF, IR drop 0.73% and 0.75%, 132.8 mW and 137.1 mW.
+
 Figures
 -------
 
@@ -67,10 +81,12 @@ Configuration       Run       Period    Setup    Hold     IR      Power     Plac
 ``cre_eco_spare``   S27       0.952     +35.6    +9.9     0.75%   137.1     87,244      PASS
 ``cre_metal``       S28       1.000     +62.0    +9.9     0.73%   132.8     87,232      FAIL, M1
 ``cre_eco_metal``   S28       0.952     +35.7    +10.0    0.75%   137.1     87,244      FAIL, M1
+``cre_metal``       S29       1.000     +62.0    +9.9     0.73%   132.8     87,232      PASS
+``cre_eco_metal``   S30       0.952     +35.7    +10.0    0.75%   137.1     87,244      PASS
 ==================  ========  ========  =======  =======  ======  ========  ==========  ==========
 
 Setup and hold are the sign-off command's worst slack in the functional mode.
-"FAIL, M1" is the frozen check's M1 item alone, listed as a tool row.
+"FAIL, M1" is the frozen check's M1 item alone, then listed as a tool row.
 
 Rebuilt byte for byte
 ---------------------
