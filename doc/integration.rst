@@ -27,10 +27,10 @@ flagged pixel count (*Computed-reference engine interface*, section *Metal
 revision 1*). Pins, pin order, outline and clock tree are the same as release
 1.1's, so a chip built around release 1.1 takes release 1.4 unchanged at the
 top. Only the consumers of the residual flags and of the record, and software
-that reads ``PARAMS``, see the change. The sign-off of both metal-fix
-revisions is open on one item of the sign-off command's frozen check, which
-counts each new V1 via's M1 pad as an M1 change. The M1 mask itself is
-unchanged (*Spare-cell bases and metal-only fix*, a run record).
+that reads ``PARAMS``, see the change. Both metal-fix revisions are
+signed off in run S31, the release 1.4 sign-off. Their M1 mask is that of
+the spare bases; only the masks of M2 to M7 and V1 to V6 change
+(*Spare-cell bases and metal-only fix*, a run record).
 
 Every later revision is made on the routed database of an earlier one. The base
 revision (1.00 GHz) and the ECO revision (1.05 GHz) of release 1.0 differ only

@@ -64,10 +64,19 @@ their design files name. Commit ``170f167`` adds them to ``make all``, and run
 S28 signed both configurations off again in S27's checkout under the release
 bars: every item but the frozen M1 item passed (``runs/release_1_4.rst``).
 
+Release 1.4 is commit ``abdb128``, which lists the frozen exceptions of both
+metal fixes. Run S31, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of it (239 minutes, exit 0), gave ``SIGNOFF PASS`` on all eight
+configurations, ``cre_peak``, ``cre_eco_peak``, ``cre_fast``,
+``cre_one_lane``, ``cre_spare``, ``cre_eco_spare``, ``cre_metal`` and
+``cre_eco_metal`` (30 passed each), under the release bars. Every own check
+and all 14 equivalence proofs passed, and it rebuilt every database of
+releases 1.0 to 1.4 byte for byte (``runs/release_1_4.rst``).
+
 Open in release 1.4:
 
-* ``make signoff`` has not yet been run whole on the commit that lists the
-  frozen exceptions.
+* ``make signoff RELEASE=1.3``, ``1.2``, ``1.1`` and ``1.0`` were not run
+  whole in release 1.4. The hashes show their databases unchanged.
 * The spare and metal-fix scripts repeat the other ECO scripts' loading of the
   database and their timing at both corners, which stay as they are so that
   earlier releases rebuild byte for byte.

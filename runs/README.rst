@@ -184,6 +184,14 @@ S28    ``a9b78a5``  W2 on C1     metal FAIL: frozen M1, release   +62.0       +9
 S28    ``a9b78a5``  W3 on C2     metal ECO FAIL: frozen M1, rel.  +35.7       +10.0      as S27
 S29    ``abdb128``  W2 on C1     metal PASS, release bars         +62.0       +9.9       as S27
 S30    ``abdb128``  W3 on C2     metal ECO PASS at 952, release   +35.7       +10.0      as S27
+S31    ``abdb128``  P2 on L13    1.1 base PASS, release bars      +61.9       +9.9       pass
+S31    ``abdb128``  P3 on E2     1.1 ECO PASS at 952 ps, release  +35.6       +9.9       pass
+S31    ``abdb128``  F1 on P3     fast PASS at 909 ps, release     +13.7       +9.9       pass
+S31    ``abdb128``  R3 on N2     one lane PASS, release bars      +38.5       +9.8       pass
+S31    ``abdb128``  C1 on P2     spare PASS, release bars         +62.7       +9.9       pass
+S31    ``abdb128``  C2 on P3     spare ECO PASS at 952, release   +35.6       +9.9       pass
+S31    ``abdb128``  W2 on C1     metal PASS, release bars         +62.0       +9.9       pass
+S31    ``abdb128``  W3 on C2     metal ECO PASS at 952, release   +35.7       +10.0      pass
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -285,3 +293,8 @@ checkout, with the configurations of commit ``abdb128`` copied in, which list th
 changed under the frozen check's ``except`` and leave ``signoff/pending`` empty. Both passed (``SIGNOFF PASS
 cre_metal: 30 passed``, ``SIGNOFF PASS cre_eco_metal: 30 passed``), with ``frozen.except allows 21 changes`` and
 ``22 changes`` on M1. Their layouts are those of S27 and S28.
+
+S31 is the release 1.4 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``abdb128`` with 8 threads (239 minutes, exit 0). All eight configurations passed under the release bars (30
+passed each), every own check and all 14 equivalence proofs passed, and it rebuilt every database of releases 1.0
+to 1.4 byte for byte (against S18 and S27). ``release_1_4.rst`` has the figures and hashes.

@@ -1,5 +1,45 @@
-Release 1.4 sign-off (runs S27 to S30)
+Release 1.4 sign-off (runs S27 to S31)
 ======================================
+
+Run S31 is the release 1.4 sign-off: ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit ``abdb128``, with 8 threads and an empty build
+folder, on an otherwise idle machine. Release 1.3's four configurations ran
+first, then release 1.4's four, one after the other. It ended with exit 0
+after 239 minutes (14,334 s), with no failing line in its log::
+
+    SIGNOFF PASS cre_peak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_eco_peak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    handoff-check-peak: PASS, both 1.1 revisions at every corner
+    SIGNOFF PASS cre_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    fast-checks: PASS
+    SIGNOFF PASS cre_one_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    one-lane-checks: PASS
+    SIGNOFF PASS cre_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_eco_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release-1.4-checks: PASS
+    equivalence: PASS    (14 proofs)
+
+All eight configurations passed under the release bars. The frozen check of
+both metal fixes passed with ``frozen.except allows 21 changes`` and ``22
+changes`` on M1. The own checks passed on all eight layouts (scan shift
+through every chain in table order, clock insertion and skew, SLVT, floorplan
+and pins), with the spare check, the mask comparison of both fixes and the
+read-back of both fixes' views. All 14 equivalence proofs passed, both spare
+bases against their 1.1 netlists and both metal-fix netlists against metal
+revision 1's RTL among them.
+
+S31 rebuilt every netlist, DEF and GDS of the tables below byte for byte:
+releases 1.0 to 1.3 with the same sha256 (GDS: digest) as S18 and S27, and
+release 1.4's spare bases, metal fixes, patches and metal revision 1's
+netlist with the same as S27. As in S18 and S27, the derivative's release 1.2
+GDS was written by ``make one-lane-gds`` in the same checkout after the run.
+The figures of S31 are those of S27 to S30 in the table below (``cre_metal``
++62.0 / +9.9 ps, ``cre_eco_metal`` +35.7 / +10.0 ps, IR drop 0.73% and
+0.75%).
+
+The rest of this file records the runs before the release commit.
 
 Run S27 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
 commit ``a9b78a5``, with 8 threads and an empty build folder. Release 1.3's
@@ -86,6 +126,7 @@ Configuration       Run       Period    Setup    Hold     IR      Power     Plac
 ==================  ========  ========  =======  =======  ======  ========  ==========  ==========
 
 Setup and hold are the sign-off command's worst slack in the functional mode.
+S31 gave the same figures on all eight configurations, each ``PASS``.
 "FAIL, M1" is the frozen check's M1 item alone, then listed as a tool row.
 
 Rebuilt byte for byte
@@ -97,7 +138,7 @@ release 1.3 sign-off, and each GDS the same digest with its dates zeroed
 (``scripts/gds_digest.py``):
 
 =========================================  =======  =============================
-File                                       Release  sha256 in S18 and S27
+File                                       Release  sha256 in S18, S27, S31
 =========================================  =======  =============================
 ``build/cre/synth.v``                      1.0      ``b8a6d3115fb358c7``
 ``build/cre/final.def``                    1.0      ``34657bb28cb7e7f0``
