@@ -188,5 +188,7 @@ Both metal-fix patches (``patch.txt``) are the same too.
 CI
 --
 
-``.ci/run`` passed on the same commit beside S27, in 2,250 s. It was not run
+``.ci/run`` passed on commit ``5efe407``, which records S31, in 1,604 s on an
+otherwise idle machine, from a clean clone with an empty environment and home
+folder. It passed on commit ``a9b78a5`` beside S27, in 2,250 s. It was not run
 on commit ``170f167``, whose change to ``make all`` CI does not use.
