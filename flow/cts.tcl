@@ -17,15 +17,30 @@ set dbu [$block getDbUnitsPerMicron]
 # Take the macros off the clock net
 # The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so they are hung on
 # the register tree after it is built.
+# A macro behind a clock gate of its own keeps it: the gate is taken off the clock net instead, and later takes the
+# place of the macro's buffer.
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {[$pin getNet] eq "NULL"} continue
     lappend macros $inst
-    $pin disconnect
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        $pin disconnect
+    } else {
+        dict set macro_gates [$inst getName] $gate
+        [$gate findITerm CLK] disconnect
+    }
 }
 puts "cts: [llength $macros] macro clock pins taken off"
+if {[dict size $macro_gates]} { puts "cts: [dict size $macro_gates] of them behind a gate of their own" }
 
 # Build both trees
 # CTS_ARGS carries the tree builder's own options, such as a bound on skew, from the tool settings.
@@ -97,14 +112,22 @@ foreach inst $macros {
         if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
     }
     set feed [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
-    set offset [expr {[$inst getOrient] eq "MY" ? $dbu : -$dbu - [$macro_buffer getWidth]}]
-    $buffer setLocation [expr {$px + $offset}] [expr {$py - [$macro_buffer getHeight]}]
+    if {[dict exists $macro_gates [$inst getName]]} {
+        set buffer [dict get $macro_gates [$inst getName]]
+        $buffer swapMaster [$db findMaster $clock_macro_gate]
+        [$buffer findITerm CLK] connect $feed
+        set cell [$buffer getMaster]
+    } else {
+        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        [$inst findITerm clk] connect $net
+        set cell $macro_buffer
+    }
+    set offset [expr {[$inst getOrient] eq "MY" ? $dbu : -$dbu - [$cell getWidth]}]
+    $buffer setLocation [expr {$px + $offset}] [expr {$py - [$cell getHeight]}]
     $buffer setPlacementStatus PLACED
     global_connect
     puts "cts: [$inst getName] on [$buffer getName], fed beside [$leaf_buffer getName] [format %.1f [expr {$nearest / double($dbu)}]] um away"

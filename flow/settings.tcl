@@ -85,10 +85,16 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 # Drive each macro clock pin (25 fF) with a BUFx12, which has about the delay of a leaf buffer with its flops. A BUFx4
 # took about 45 ps longer and left the macros the latest sinks of the tree.
 set clock_macro_buffer BUFx12_ASAP7_75t_L
+# A macro behind its own clock gate (the power revision) has the gate in place of that buffer
+set clock_macro_gate ICGx5_ASAP7_75t_L
 set clock_reg_alignment_ps 10
 set clock_insertion_limit_ps 380
 set clock_skew_limit_ps 60
 set hold_margin_ps 10
+
+# Power recovery
+# A cell goes back to the base threshold only where its paths keep this much setup slack at the slow corner.
+set recover_setup_margin_ps 15
 
 # Routing
 set fill_cells {}

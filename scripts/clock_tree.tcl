@@ -197,6 +197,69 @@ if {[info exists mean(clk)] && [info exists mean(clk_reg)]} {
     say [format "clk_to_clk_reg_mean_offset_ps %.1f" [expr {$mean(clk_reg) - $mean(clk)}]]
 }
 
+# Report the gated branches apart
+# Each clock pin is traced back through buffers and inverters to the nearest clock gate. A gate with more than 64
+# sinks is a unit gate and is reported by name, and the smaller ones are reported together, apart from those that
+# clock a macro.
+proc upstream_gate {net} {
+    global gate_of_net
+    set name [$net getName]
+    if {[info exists gate_of_net($name)]} { return $gate_of_net($name) }
+    set gate_of_net($name) none
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate_of_net($name) [$inst getName]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set gate_of_net($name) [upstream_gate [$input getNet]]
+                }
+            }
+        }
+    }
+    return $gate_of_net($name)
+}
+set branch_sinks {}
+foreach clock $clocks {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set inst [$iterm getInst]
+        set gate [upstream_gate [$iterm getNet]]
+        set macro [expr {[[$inst getMaster] getName] eq $macro_master}]
+        dict lappend branch_sinks $gate [list $arrival $macro]
+    }
+}
+set groups {}
+dict for {gate sinks} $branch_sinks {
+    foreach sink $sinks {
+        lassign $sink arrival macro
+        if {$gate eq "none"} {
+            set group ungated
+        } elseif {$macro} {
+            set group macro_gates
+        } elseif {[llength $sinks] > 64} {
+            set group unit_gate:$gate
+        } else {
+            set group fine_gates
+        }
+        dict lappend groups $group $arrival
+    }
+}
+foreach group [lsort [dict keys $groups]] {
+    summary branch $corner [dict get $groups $group] " $group"
+}
+set fine 0
+dict for {gate sinks} $branch_sinks {
+    if {$gate ne "none" && [llength $sinks] <= 64} { incr fine }
+}
+say "gates_with_64_sinks_or_fewer $fine"
+
 # Report the arrivals without derates as well, for comparison only
 unset_timing_derate
 set macro_pins 0
