@@ -86,6 +86,7 @@ include flow/checks.mk
 include eco/eco.mk
 include eco/peak.mk
 include eco/metal_src.mk
+include eco/power_src.mk
 include eco/metal_test.mk
 include eco/fast.mk
 include eco/readback.mk
