@@ -88,6 +88,7 @@ include eco/peak.mk
 include eco/metal_src.mk
 include eco/power_src.mk
 include eco/metal_test.mk
+include eco/power_test.mk
 include eco/fast.mk
 include eco/readback.mk
 include eco/spare.mk
