@@ -5,7 +5,7 @@ LANES ?= 2
 PERIOD ?= 952
 THREADS ?= 8
 PYTHON ?= python3
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -23,7 +23,7 @@ include tools/tools.mk
 .PHONY: all test cases synth equiv equiv-route signoff signoff-early FORCE
 
 all: synth equiv route gds equiv-route handoff eco eco-equiv peak handoff-peak fast handoff-fast one-lane spare metal \
-     metal-synth handoff-metal doc-pictures
+     metal-synth handoff-metal power handoff-power doc-pictures
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage that
@@ -94,6 +94,7 @@ include eco/readback.mk
 include eco/spare.mk
 include eco/spare_check.mk
 include eco/metal.mk
+include eco/power.mk
 include one_lane/one_lane.mk
 include one_lane/proofs.mk
 include tools/mutant_proofs.mk
@@ -132,14 +133,16 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# make signoff signs off release 1.4: release 1.3's four configurations as make signoff RELEASE=1.3 does, and
-# after them both spare-cell bases and both metal-fix revisions, each group followed by the project's own
-# checks, which run even where sign-off fails, and the equivalence proofs of every ECO netlist. RELEASE=1.3 signs
-# off release 1.3 alone: both revisions of release 1.1's functional ECO, the 1.10 GHz grade and the one-lane
-# derivative. RELEASE=1.2 signs off release 1.2, with the derivative's routed layout before its read-back round,
-# RELEASE=1.1 release 1.1 alone, and RELEASE=1.0 release 1.0's two revisions. SIGNOFF_FLAGS passes options such
-# as --release to the sign-off command.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-one-lane signoff-metal
+# make signoff signs off release 1.5: release 1.4's eight configurations as make signoff RELEASE=1.4 does, then the
+# power revision at both periods with its own checks, views and proof. RELEASE=1.4 signs off release 1.4: release
+# 1.3's four configurations as make signoff RELEASE=1.3 does, and after them both spare-cell bases and both
+# metal-fix revisions, each group followed by the project's own checks, which run even where sign-off fails, and the
+# equivalence proofs of every ECO netlist. RELEASE=1.3 signs off release 1.3 alone: both revisions of release 1.1's
+# functional ECO, the 1.10 GHz grade and the one-lane derivative. RELEASE=1.2 signs off release 1.2, with the
+# derivative's routed layout before its read-back round, RELEASE=1.1 release 1.1 alone, and RELEASE=1.0 release
+# 1.0's two revisions. SIGNOFF_FLAGS passes options such as --release to the sign-off command.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-one-lane signoff-metal \
+        signoff-power
 
 signoff: signoff-$(RELEASE)
 
@@ -207,6 +210,22 @@ signoff-1.4: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	exit $$status
+
+# Release 1.5's layout at both periods
+signoff-power: all
+	@status=0; \
+	signoff run signoff/cre_power.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cre_power_base.toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in power-checks handoff-power power-rtl-equiv; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff-1.5: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
+	$(MAKE) --no-print-directory signoff-power || status=1; \
 	exit $$status
 
 # Constraints and taps before routing, on the placed DEF once layout gives one

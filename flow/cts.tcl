@@ -17,15 +17,13 @@ set dbu [$block getDbUnitsPerMicron]
 # Take the macros off the clock net
 # The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so they are hung on
 # the register tree after it is built.
-# A macro behind a clock gate of its own keeps it: the gate is taken off the clock net instead, and later takes the
-# place of the macro's buffer.
+# A macro behind a clock gate of its own stays on it.
 set macros {}
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {[$pin getNet] eq "NULL"} continue
-    lappend macros $inst
     set gate ""
     foreach iterm [[$pin getNet] getITerms] {
         if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -33,14 +31,26 @@ foreach inst [$block getInsts] {
         }
     }
     if {$gate eq ""} {
+        lappend macros $inst
         $pin disconnect
     } else {
         dict set macro_gates [$inst getName] $gate
-        [$gate findITerm CLK] disconnect
     }
 }
 puts "cts: [llength $macros] macro clock pins taken off"
-if {[dict size $macro_gates]} { puts "cts: [dict size $macro_gates] of them behind a gate of their own" }
+if {[dict size $macro_gates]} { puts "cts: [dict size $macro_gates] macros stay behind a gate of their own" }
+
+# Size up the gates of the macros and put each beside its macro's clock pin
+# Each is a node of the tree like the fine-grain gates, so the tree builder balances it.
+set macro_gate_master [[ord::get_db] findMaster $clock_macro_gate]
+dict for {name gate} $macro_gates {
+    $gate swapMaster $macro_gate_master
+    set inst [$block findInst $name]
+    set box [[$inst findITerm clk] getBBox]
+    set offset [expr {[$inst getOrient] eq "MY" ? $dbu : -$dbu - [$macro_gate_master getWidth]}]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2 + $offset}] \
+        [expr {([$box yMin] + [$box yMax]) / 2 - [$macro_gate_master getHeight]}]
+}
 
 # Build both trees
 # CTS_ARGS carries the tree builder's own options, such as a bound on skew, from the tool settings.
@@ -112,33 +122,56 @@ foreach inst $macros {
         if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
     }
     set feed [[$leaf_buffer findITerm A] getNet]
-    if {[dict exists $macro_gates [$inst getName]]} {
-        set buffer [dict get $macro_gates [$inst getName]]
-        $buffer swapMaster [$db findMaster $clock_macro_gate]
-        [$buffer findITerm CLK] connect $feed
-        set cell [$buffer getMaster]
-    } else {
-        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-        set net [odb::dbNet_create $block clknet_macro_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        [$inst findITerm clk] connect $net
-        set cell $macro_buffer
-    }
-    set offset [expr {[$inst getOrient] eq "MY" ? $dbu : -$dbu - [$cell getWidth]}]
-    $buffer setLocation [expr {$px + $offset}] [expr {$py - [$cell getHeight]}]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    set offset [expr {[$inst getOrient] eq "MY" ? $dbu : -$dbu - [$macro_buffer getWidth]}]
+    $buffer setLocation [expr {$px + $offset}] [expr {$py - [$macro_buffer getHeight]}]
     $buffer setPlacementStatus PLACED
     global_connect
     puts "cts: [$inst getName] on [$buffer getName], fed beside [$leaf_buffer getName] [format %.1f [expr {$nearest / double($dbu)}]] um away"
     incr index
 }
+
 detailed_placement
 
 # Time against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
+
+# Size the buffer behind each macro's gate
+# The tree builder puts a buffer behind each gate that clocks a macro and clocks those macros well ahead of the
+# flops. Each buffer is given the size, from the list, that brings its macro closest to the mean arrival of clk's
+# sinks at the slow corner.
+if {[dict size $macro_gates]} {
+    set target [mean_clock_arrival clk ss]
+    dict for {name gate} $macro_gates {
+        set pin [[$block findInst $name] findITerm clk]
+        set driver ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set best ""
+        set best_gap 1e9
+        foreach cell $clock_macro_gate_buffers {
+            $driver swapMaster [[ord::get_db] findMaster $cell]
+            set gap [expr {abs([get_property [sta::db_to_sta_pin $pin] arrival_max_rise] - $target)}]
+            if {$gap < $best_gap} {
+                set best $cell
+                set best_gap $gap
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $best]
+        puts "cts: $name behind $best, [format %.1f $best_gap] ps from the mean arrival of clk"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Delay clk_reg to the mean insertion of clk
 # Paths between the two clocks are single-cycle paths of clk, so the register tree must arrive with clk's flops.

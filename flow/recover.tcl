@@ -30,11 +30,12 @@ proc output_slack {inst} {
 
 # Find the fast cells that have a base twin
 # A base cell has the same outline and pins as its fast twin, so a swap needs no new wires. Clock-tree cells and
-# clock gates keep their threshold, so that insertion and skew stay as the tree left them.
+# clock gates keep their threshold, so that insertion and skew stay as the tree left them. Cells that the repair
+# marked as not to be touched stay too.
 set candidates {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_${fast_vt} $name] || [string match ICG* $name]} continue
+    if {![string match *_ASAP7_75t_${fast_vt} $name] || [string match ICG* $name] || [$inst isDoNotTouch]} continue
     set clock_cell 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

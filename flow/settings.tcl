@@ -85,8 +85,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 # Drive each macro clock pin (25 fF) with a BUFx12, which has about the delay of a leaf buffer with its flops. A BUFx4
 # took about 45 ps longer and left the macros the latest sinks of the tree.
 set clock_macro_buffer BUFx12_ASAP7_75t_L
-# A macro behind its own clock gate (the power revision) has the gate in place of that buffer
+# A macro behind its own clock gate (the power revision) has an ICGx5 there, and the buffer that the tree builder
+# puts behind the gate is sized from this list
 set clock_macro_gate ICGx5_ASAP7_75t_L
+set clock_macro_gate_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                              BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_reg_alignment_ps 10
 set clock_insertion_limit_ps 380
 set clock_skew_limit_ps 60

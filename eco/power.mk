@@ -1,0 +1,87 @@
+# Release 1.5: layout of the power revision
+
+# Working folder
+# The revision is laid out afresh inside its patched copy, as the derivative is. The copy links the Makefile and
+# the project's flow, scripts, constraints and sign-off files, so that a make run inside it runs the project's
+# stages on the power revision's RTL, with the two-lane block's outline, pins and floorplan.
+POWER_LINKED := Makefile eco one_lane scripts constraints signoff doc flow designs tools
+POWER_LAYOUT = $(POWER_DIR)/cre
+POWER_PERIOD := 952
+
+$(POWER_SRC)/linked: $(POWER_SRC)/applied
+	@for name in $(POWER_LINKED); do rm -rf $(POWER_SRC)/$$name; ln -s $(CURDIR)/$$name $(POWER_SRC)/$$name; done
+	@touch $@
+
+POWER_MAKE = $(MAKE) --no-print-directory -C $(POWER_SRC) BUILD=$(abspath $(POWER_DIR)) LANES=2 PERIOD=$(POWER_PERIOD) \
+             THREADS=$(THREADS) PYTHON=$(PYTHON)
+
+# Power recovery on the routed database
+# Inside the copy, LAYOUT_DIR is the power revision's layout folder.
+RECOVER_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/recover.tcl
+
+$(eval $(call content_stamp,layout_recover,$(LAYOUT_DIR)/4_route.odb $(LAYOUT_SDC) $(RECOVER_SCRIPTS),\
+    $(LAYOUT_STAMP_VARS)))
+$(LAYOUT_DIR)/5_recover.odb: THREADS = $(LAYOUT_THREADS)
+$(LAYOUT_DIR)/5_recover.odb: $(STAMPS)/layout_recover.hash
+	$(call run_stage,recover)
+	@cat $(LAYOUT_DIR)/recover_report.txt
+
+recover: $(LAYOUT_DIR)/5_recover.odb
+
+# Spare set on the recovered database, by release 1.4's rules
+$(eval $(call spare_base,power,$(LAYOUT_DIR)/5_recover,$(POWER_PERIOD)))
+
+.PHONY: recover power-layout power-synth power-place power-cts power-route power-recover power-spare power
+
+power-synth power-place power-cts power-route power-recover: power-%: $(POWER_SRC)/linked
+	@$(POWER_MAKE) $*
+
+power-spare: $(POWER_SRC)/linked
+	@$(POWER_MAKE) $(abspath $(POWER_DIR))/spare/power/10_spare.gds
+
+power-layout: power-spare
+
+power: power-layout
+
+# Hand-off views and own checks inside the copy
+# The views are written at the revision's period and at the 1.00 GHz grade's, each under a library name of its own.
+POWER_FINAL = $(SPARE_DIR)/power/10_spare
+POWER_GRADE_PERIOD := 1000
+
+$(eval $(call handoff_views,power_952,$(POWER_FINAL).odb,$(POWER_FINAL).spef,$(POWER_FINAL).gds,$(POWER_PERIOD)))
+$(eval $(call handoff_views,power_1000,$(POWER_FINAL).odb,$(POWER_FINAL).spef,$(POWER_FINAL).gds,$(POWER_GRADE_PERIOD)))
+
+.PHONY: power-inner-handoff-check power-inner-checks handoff-power power-checks
+
+power-inner-handoff-check: handoff-power_952 handoff-power_1000
+	@status=0; \
+	for views in power_952 power_1000; do \
+	    $(HANDOFF_CHECK) --views $(HANDOFF_ROOT)/$$views --corners $(HANDOFF_CORNERS) \
+	        --out $(HANDOFF_CHECK_DIR)/$$views || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff-check-power: FAIL"; exit 1; fi; \
+	echo "handoff-check-power: PASS, views of both periods at every corner"
+
+# The spare stage changes no chain, so the routed layout's chain tables hold. Both periods are checked, since the
+# same database is signed off at both.
+power-inner-checks:
+	@failed=""; \
+	for period in $(POWER_PERIOD) $(POWER_GRADE_PERIOD); do \
+	    echo "== checks of $(POWER_FINAL).def at $$period ps"; \
+	    $(MAKE) --no-print-directory checks CHECK_DEF=$(POWER_FINAL).def CHECKS_DIR=$(SPARE_DIR)/power/checks_$$period \
+	        PERIOD=$$period SPARE_FLOPS='spare_*_flop' || failed="$$failed checks_$$period"; \
+	done; \
+	echo "== spare check"; \
+	mkdir -p $(SPARE_DIR)/power/checks; \
+	$(SPARE_CHECK) --def $(POWER_FINAL).def --chains $(SCAN_CHAINS) --order $(SCAN_ORDER) \
+	    >$(SPARE_DIR)/power/checks/spare_check.txt || failed="$$failed spare-check"; \
+	cat $(SPARE_DIR)/power/checks/spare_check.txt; \
+	if [ -n "$$failed" ]; then echo "power-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "power-checks: PASS"
+
+# Write both periods' views and read them back
+handoff-power: $(POWER_SRC)/linked
+	@$(POWER_MAKE) power-inner-handoff-check
+
+power-checks: $(POWER_SRC)/linked
+	@$(POWER_MAKE) power-inner-checks

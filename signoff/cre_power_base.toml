@@ -1,0 +1,46 @@
+include = "signoff/cre.limits.toml"
+design = "designs/cre_power_base.json"
+name = "cre_power_base"
+patience = 3
+
+# Build folder
+[vars]
+build = "build"
+
+# Release 1.5 at 1.00 GHz: the power revision's database timed at the base period
+[files]
+synth = "$build/power/cre/synth.v"
+def = "$build/power/spare/power/10_spare.def"
+gds = "$build/power/spare/power/10_spare.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_func.sdc"]
+vars = { PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+workload = "test=workload,cases=cases"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tdata[63]", "res_tdata[13]", "res_tdata[14]", "res_tdata[15]", "res_tdata[29]", "res_tdata[30]", "res_tdata[31]", "s_axi_bresp", "s_axi_rresp"]
+reason = "bits that the interface document defines as zero, and responses that are always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "the register port takes whole words only, so byte strobes, protection and the byte address bits are ignored, as the interface document says"
