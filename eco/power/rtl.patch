@@ -1,13 +1,11 @@
 --- a/rtl/cre_gram.sv
 +++ b/rtl/cre_gram.sv
-@@ -97,10 +97,14 @@
+@@ -97,10 +97,12 @@
    // The snapshot loads the adders' result with the tile's last beat, which saves the
    // cycle of copying the accumulators.
    logic        snapshot_load;
 +  logic        snapshot_enable;
-+  /* verilator lint_off MULTIDRIVEN */
    logic [29:0] snapshot [WORDS];
-+  /* verilator lint_on MULTIDRIVEN */
    logic [5:0]  snapshot_count;
  
    assign snapshot_load = product_valid & product_last;
@@ -15,14 +13,19 @@
  
    for (genvar word = 0; word < WORDS; word++) begin : g_word
      localparam int WIDTH = (word < PLAIN_WORDS) ? 20 : 30;
-@@ -137,7 +141,18 @@
+@@ -137,14 +139,30 @@
      end
  
      // snapshot shift register
 -    always_ff @(posedge gated_clk) begin
 +    // The word's gate opens at the tile-end copy and in every shift cycle, so
 +    // it never stops the shift into the solver.
-+    logic snapshot_clk;
++    // Each word is a register of its own, so that no array is written on
++    // several clocks.
++    logic        snapshot_clk;
++    logic [29:0] snapshot_word;
++
++    assign snapshot[word] = snapshot_word;
 +
 +    cre_clock_gate u_snapshot_gate (
 +      .clk         (gated_clk),
@@ -33,8 +36,18 @@
 +
 +    always_ff @(posedge snapshot_clk) begin
        if (snapshot_load) begin
-         snapshot[word] <= 30'(total);
+-        snapshot[word] <= 30'(total);
++        snapshot_word <= 30'(total);
        end else if (snap_valid) begin
+         if (word == WORDS - 1) begin
+-          snapshot[word] <= '0;
++          snapshot_word <= '0;
+         end else begin
+-          snapshot[word] <= snapshot[word + 1];
++          snapshot_word <= snapshot[word + 1];
+         end
+       end
+     end
 --- a/rtl/cre_solver.sv
 +++ b/rtl/cre_solver.sv
 @@ -11,7 +11,9 @@
@@ -78,23 +91,21 @@
    // Count the words
    logic       start;
    logic [5:0] word_count;
-@@ -121,12 +141,26 @@
-   end
- 
-   // Keep the plain sums S_1 to S_6 and S_t
-+  /* verilator lint_off MULTIDRIVEN */
+@@ -124,10 +144,24 @@
    logic [19:0] sums [0:6];
-+  /* verilator lint_on MULTIDRIVEN */
    logic [19:0] sum_table [0:7];
  
 -  always_ff @(posedge gated_clk) begin
 -    for (int index = 0; index < 7; index++) begin
 -      if (word_valid && word_index == 6'(index)) begin
+-        sums[index] <= word[19:0];
 +  for (genvar index = 0; index < 7; index++) begin : g_sum
-+    logic sum_load;
-+    logic sum_clk;
++    logic        sum_load;
++    logic        sum_clk;
++    logic [19:0] sum_word;
 +
 +    assign sum_load = word_valid && word_index == 6'(index);
++    assign sums[index] = sum_word;
 +
 +    cre_clock_gate u_clock_gate (
 +      .clk         (gated_clk),
@@ -105,34 +116,38 @@
 +
 +    always_ff @(posedge sum_clk) begin
 +      if (sum_load) begin
-         sums[index] <= word[19:0];
++        sum_word <= word[19:0];
        end
      end
-@@ -224,8 +258,10 @@
+   end
+@@ -224,6 +258,8 @@
    end
  
    // Hold A, b and the roots
-+  /* verilator lint_off MULTIDRIVEN */
++  // Each word is a register of its own behind its gate, so that no array is
++  // written on several clocks.
    logic [31:0] registers [0:WORDS-1];
    logic [30:0] roots [0:5];
-+  /* verilator lint_on MULTIDRIVEN */
  
-   // Map each address to a register or a constant
-   logic [31:0] operands [0:63];
-@@ -505,16 +541,45 @@
+@@ -505,17 +541,50 @@
    );
  
    // Write the register file
 -  always_ff @(posedge gated_clk) begin
 -    for (int index = 0; index < WORDS; index++) begin
 -      if (fma_out_valid && {1'b0, fma_out_tag} == 6'(index)) begin
+-        registers[index] <= fma_out_result;
+-      end else if (load_valid && {1'b0, load_dest} == 6'(index)) begin
+-        registers[index] <= load_value;
 +  for (genvar index = 0; index < WORDS; index++) begin : g_register
-+    logic fma_write;
-+    logic load_write;
-+    logic register_clk;
++    logic        fma_write;
++    logic        load_write;
++    logic        register_clk;
++    logic [31:0] register_word;
 +
 +    assign fma_write = fma_out_valid && {1'b0, fma_out_tag} == 6'(index);
 +    assign load_write = load_valid && {1'b0, load_dest} == 6'(index);
++    assign registers[index] = register_word;
 +
 +    cre_clock_gate u_clock_gate (
 +      .clk         (gated_clk),
@@ -143,21 +158,23 @@
 +
 +    always_ff @(posedge register_clk) begin
 +      if (fma_write) begin
-         registers[index] <= fma_out_result;
--      end else if (load_valid && {1'b0, load_dest} == 6'(index)) begin
++        register_word <= fma_out_result;
 +      end else if (load_write) begin
-         registers[index] <= load_value;
++        register_word <= load_value;
        end
      end
 -    for (int index = 0; index < 6; index++) begin
 -      if (root_out_valid && root_out_tag == 3'(index)) begin
+-        roots[index] <= root_out_result[30:0];
 +  end
 +
 +  for (genvar index = 0; index < 6; index++) begin : g_root
-+    logic root_write;
-+    logic root_clk;
++    logic        root_write;
++    logic        root_clk;
++    logic [30:0] root_word;
 +
 +    assign root_write = root_out_valid && root_out_tag == 3'(index);
++    assign roots[index] = root_word;
 +
 +    cre_clock_gate u_clock_gate (
 +      .clk         (gated_clk),
@@ -168,31 +185,25 @@
 +
 +    always_ff @(posedge root_clk) begin
 +      if (root_write) begin
-         roots[index] <= root_out_result[30:0];
++        root_word <= root_out_result[30:0];
        end
      end
-@@ -593,7 +658,9 @@
- 
-   // Collect the weights
-   logic [2:0]  fixed_count;
-+  /* verilator lint_off MULTIDRIVEN */
-   logic [17:0] weights [0:5];
-+  /* verilator lint_on MULTIDRIVEN */
-   logic        weight_saturated;
-   logic        weight_invalid;
- 
-@@ -613,9 +680,21 @@
+   end
+@@ -613,10 +682,24 @@
      end
    end
  
 -  always_ff @(posedge gated_clk) begin
 -    for (int index = 0; index < 6; index++) begin
 -      if (fixed_valid && fixed_count == 3'(index)) begin
+-        weights[index] <= fixed_value;
 +  for (genvar index = 0; index < 6; index++) begin : g_weight
-+    logic weight_load;
-+    logic weight_clk;
++    logic        weight_load;
++    logic        weight_clk;
++    logic [17:0] weight_word;
 +
 +    assign weight_load = fixed_valid && fixed_count == 3'(index);
++    assign weights[index] = weight_word;
 +
 +    cre_clock_gate u_clock_gate (
 +      .clk         (gated_clk),
@@ -203,10 +214,11 @@
 +
 +    always_ff @(posedge weight_clk) begin
 +      if (weight_load) begin
-         weights[index] <= fixed_value;
++        weight_word <= fixed_value;
        end
      end
-@@ -723,11 +802,38 @@
+   end
+@@ -723,11 +806,38 @@
          solving <= 1'b0;
        end
      end
@@ -291,20 +303,16 @@
  
    input  logic             in_valid,
    input  logic [WIDTH-1:0] in_data,
-@@ -17,8 +18,12 @@
+@@ -17,6 +18,8 @@
  
    localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
    localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 +  localparam int PARTS        = (WIDTH + 31) / 32;
 +  localparam int PART_BITS    = (WIDTH + PARTS - 1) / PARTS;
  
-+  /* verilator lint_off MULTIDRIVEN */
    logic [WIDTH-1:0]        storage [DEPTH];
-+  /* verilator lint_on MULTIDRIVEN */
    logic [POINTER_BITS-1:0] write_pointer;
-   logic [POINTER_BITS-1:0] read_pointer;
-   logic [COUNT_BITS-1:0]   count;
-@@ -65,13 +70,39 @@
+@@ -65,13 +68,44 @@
      end
    end
  
@@ -316,11 +324,16 @@
 -    if (in_valid) begin
 -      storage[write_pointer] <= in_data;
 +  // beat, even one that goes straight to the output. Each entry is clocked
-+  // only for its own write, in parts of at most 32 bits.
++  // only for its own write, in parts of at most 32 bits. Each entry is a
++  // register of its own, so that no array is written on several clocks.
 +  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-+    logic entry_write;
++    logic             entry_write;
++    /* verilator lint_off MULTIDRIVEN */
++    logic [WIDTH-1:0] entry_data;
++    /* verilator lint_on MULTIDRIVEN */
 +
 +    assign entry_write = in_valid && write_pointer == POINTER_BITS'(entry);
++    assign storage[entry] = entry_data;
 +
 +    for (genvar part = 0; part < PARTS; part++) begin : g_part
 +      localparam int LOW  = part * PART_BITS;
@@ -337,7 +350,7 @@
 +
 +      always_ff @(posedge entry_clk) begin
 +        if (entry_write) begin
-+          storage[entry][LOW +: BITS] <= in_data[LOW +: BITS];
++          entry_data[LOW +: BITS] <= in_data[LOW +: BITS];
 +        end
 +      end
      end
@@ -542,21 +555,13 @@
        held_thresh_pos <= next_thresh_pos;
        held_thresh_neg <= next_thresh_neg;
      end
-@@ -64,15 +105,34 @@
-   // Stage 1: register the pixel, switching weights on a tile's first pixel
-   logic [9:0]          test_1;
-   logic [9:0]          reference_1 [6];
-+  /* verilator lint_off MULTIDRIVEN */
-   logic signed [17:0]  weight [6];
-+  /* verilator lint_on MULTIDRIVEN */
- 
-   always_ff @(posedge clk) begin
-     test_1 <= in_pixel[9:0];
+@@ -71,9 +112,31 @@
      for (int k = 0; k < 6; k++) begin
        reference_1[k] <= in_pixel[10*(k+1) +: 10];
      end
 -    if (in_valid && in_first) begin
 -      for (int k = 0; k < 6; k++) begin
+-        weight[k] <= held_weights[18*k +: 18];
 +  end
 +
 +  // Clock the current set only on a tile's first pixel
@@ -564,8 +569,13 @@
 +
 +  assign tile_first = in_valid && in_first;
 +
++  // Each weight is a register of its own, so that no array is written on
++  // several clocks.
 +  for (genvar k = 0; k < 6; k++) begin : g_weight
-+    logic weight_clk;
++    logic               weight_clk;
++    logic signed [17:0] weight_word;
++
++    assign weight[k] = weight_word;
 +
 +    cre_clock_gate u_clock_gate (
 +      .clk         (clk),
@@ -576,10 +586,11 @@
 +
 +    always_ff @(posedge weight_clk) begin
 +      if (tile_first) begin
-         weight[k] <= held_weights[18*k +: 18];
++        weight_word <= held_weights[18*k +: 18];
        end
      end
-@@ -105,7 +165,22 @@
+   end
+@@ -105,7 +168,22 @@
      sum_b_3 <= 31'(product_low_2[3]) + (31'(product_high_2[3]) <<< 5)
               + 31'(product_low_2[4]) + (31'(product_high_2[4]) <<< 5)
               + 31'(product_low_2[5]) + (31'(product_high_2[5]) <<< 5);
@@ -603,7 +614,7 @@
        offset <= held_offset;
      end
    end
-@@ -124,7 +199,22 @@
+@@ -124,7 +202,22 @@
  
    always_ff @(posedge clk) begin
      rounded_4 <= error[33:15];
@@ -751,17 +762,7 @@
        end
      end
  
-@@ -124,7 +197,9 @@
-   assign busy = ~&slot_free;
- 
-   // channels, one a slot
-+  /* verilator lint_off MULTIDRIVEN */
-   logic [139:0] channel_row [3];
-+  /* verilator lint_on MULTIDRIVEN */
-   logic [2:0]   channel_valid;
- 
-   for (genvar s = 0; s < 3; s++) begin : g_slot
-@@ -133,7 +208,9 @@
+@@ -133,7 +206,9 @@
      logic [1:0]   bank_enable;
      logic         access_write;
      logic [7:0]   access_address;
@@ -771,7 +772,7 @@
      logic         read_pending;
      logic         read_bank;
      logic [139:0] bank_row [2];
-@@ -161,12 +238,29 @@
+@@ -161,12 +236,29 @@
      always_ff @(posedge clk) begin
        if (write_here) begin
          access_address <= wr_row[8:1];
@@ -802,7 +803,7 @@
      // macros
      for (genvar b = 0; b < 2; b++) begin : g_bank
        logic [63:0] word_out [3];
-@@ -182,6 +276,7 @@
+@@ -182,6 +274,7 @@
  
          cre_sram_256x64 u_sram (
            .clk          (clk),
@@ -810,7 +811,7 @@
            .chip_enable  (bank_enable[b]),
            .write_enable (access_write),
            .address      (access_address),
-@@ -196,8 +291,9 @@
+@@ -196,8 +289,9 @@
        assign bank_row[b] = {word_out[2][11:0], word_out[1], word_out[0]};
      end
  
@@ -822,7 +823,7 @@
      always_ff @(posedge clk) begin
        if (!rst_n) begin
          read_pending <= 1'b0;
-@@ -218,9 +314,25 @@
+@@ -218,9 +312,32 @@
        end
      end
  
@@ -830,8 +831,15 @@
 -      if (read_pending) begin
 -        channel_row[s] <= read_bank ? bank_row[1] : bank_row[0];
 +    logic [139:0] bank_data;
++    /* verilator lint_off MULTIDRIVEN */
++    logic [139:0] row_data;
++    /* verilator lint_on MULTIDRIVEN */
 +
 +    assign bank_data = read_bank ? bank_row[1] : bank_row[0];
++
++    // Keep the slot's row in a register of its own, so that no array is
++    // written on several clocks
++    assign channel_row[s] = row_data;
 +
 +    // clock the channel row only after a read of this slot
 +    for (genvar part = 0; part < 5; part++) begin : g_row_part
@@ -846,7 +854,7 @@
 +
 +      always_ff @(posedge row_clk) begin
 +        if (read_pending) begin
-+          channel_row[s][28*part +: 28] <= bank_data[28*part +: 28];
++          row_data[28*part +: 28] <= bank_data[28*part +: 28];
 +        end
        end
      end
