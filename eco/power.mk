@@ -51,7 +51,8 @@ POWER_GRADE_PERIOD := 1000
 $(eval $(call handoff_views,power_952,$(POWER_FINAL).odb,$(POWER_FINAL).spef,$(POWER_FINAL).gds,$(POWER_PERIOD)))
 $(eval $(call handoff_views,power_1000,$(POWER_FINAL).odb,$(POWER_FINAL).spef,$(POWER_FINAL).gds,$(POWER_GRADE_PERIOD)))
 
-.PHONY: power-inner-handoff-check power-inner-checks handoff-power power-checks
+.PHONY: power-inner-handoff-check power-inner-checks power-inner-equiv power-inner-ci handoff-power power-checks power-equiv \
+        power-ci
 
 power-inner-handoff-check: handoff-power_952 handoff-power_1000
 	@status=0; \
@@ -62,15 +63,13 @@ power-inner-handoff-check: handoff-power_952 handoff-power_1000
 	if [ $$status -ne 0 ]; then echo "handoff-check-power: FAIL"; exit 1; fi; \
 	echo "handoff-check-power: PASS, views of both periods at every corner"
 
-# The spare stage changes no chain, so the routed layout's chain tables hold. Both periods are checked, since the
-# same database is signed off at both.
+# The spare stage changes no chain, so the routed layout's chain tables hold. The checks run at the revision's
+# period: insertion, skew, scan and the floorplan do not depend on it.
 power-inner-checks:
 	@failed=""; \
-	for period in $(POWER_PERIOD) $(POWER_GRADE_PERIOD); do \
-	    echo "== checks of $(POWER_FINAL).def at $$period ps"; \
-	    $(MAKE) --no-print-directory checks CHECK_DEF=$(POWER_FINAL).def CHECKS_DIR=$(SPARE_DIR)/power/checks_$$period \
-	        PERIOD=$$period SPARE_FLOPS='spare_*_flop' || failed="$$failed checks_$$period"; \
-	done; \
+	echo "== checks of $(POWER_FINAL).def"; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(POWER_FINAL).def CHECKS_DIR=$(SPARE_DIR)/power/checks \
+	    PERIOD=$(POWER_PERIOD) SPARE_FLOPS='spare_*_flop' || failed="$$failed checks"; \
 	echo "== spare check"; \
 	mkdir -p $(SPARE_DIR)/power/checks; \
 	$(SPARE_CHECK) --def $(POWER_FINAL).def --chains $(SCAN_CHAINS) --order $(SCAN_ORDER) \
@@ -78,6 +77,28 @@ power-inner-checks:
 	cat $(SPARE_DIR)/power/checks/spare_check.txt; \
 	if [ -n "$$failed" ]; then echo "power-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "power-checks: PASS"
+
+# Flow job of CI
+# Lays the revision out through routing, recovery and the spare set, holds the placement to the floorplan targets
+# and gates the routed layout, as the flow job of the two-lane block does.
+power-inner-ci:
+	@$(MAKE) --no-print-directory route
+	@$(MAKE) --no-print-directory floorplan-check CHECK_STAGE=2_place
+	@$(MAKE) --no-print-directory flow-gate
+	@$(MAKE) --no-print-directory $(POWER_FINAL).odb
+
+power-ci: $(POWER_SRC)/linked
+	@$(POWER_MAKE) power-inner-ci
+
+# The revision's netlists against the power RTL
+# The synthesized netlist and the final one, spare set included, are each proved equal to the RTL of the copy.
+power-inner-equiv: $(POWER_FINAL).odb
+	@$(MAKE) --no-print-directory equiv
+	@$(MAKE) --no-print-directory equiv EQUIV_NAME=power_final EQUIV_NETLIST=$(POWER_FINAL).v EQUIV_REMOVE=scan_out \
+	    EQUIV_VT="LVT SLVT" EQUIV_IGNORED="$(PHYSICAL_CELLS)"
+
+power-equiv: $(POWER_SRC)/linked
+	@$(POWER_MAKE) power-inner-equiv
 
 # Write both periods' views and read them back
 handoff-power: $(POWER_SRC)/linked

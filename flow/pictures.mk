@@ -1,6 +1,6 @@
 # Layout pictures for the documents
 
-.PHONY: readme-picture routed-pictures spare-picture doc-pictures
+.PHONY: readme-picture routed-pictures spare-picture power-picture doc-pictures
 
 PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))
 
@@ -38,4 +38,15 @@ spare-picture: $(METAL_DIR)/eco/11_metal.odb
 	@size=$$(( $$(stat -c %s $(SPARE_PICTURE)) / 1024 )); echo "spare-picture: $(SPARE_PICTURE), $$size KB"; \
 	    [ $$size -le $(README_PICTURE_MAX_KB) ] || { echo "spare-picture: over $(README_PICTURE_MAX_KB) KB"; exit 1; }
 
-doc-pictures: readme-picture routed-pictures spare-picture
+# Release 1.5's power revision with its spare clusters marked
+POWER_PICTURE = doc/images/layout_power.png
+
+power-picture: power-layout
+	@mkdir -p doc/images
+	$(PYTHON) scripts/region_picture.py --def $(POWER_DIR)/spare/power/10_spare.def \
+	    --floorplan $(POWER_DIR)/cre/floorplan.json $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+	    --width $(README_PICTURE_WIDTH) --spares --png $(POWER_PICTURE)
+	@size=$$(( $$(stat -c %s $(POWER_PICTURE)) / 1024 )); echo "power-picture: $(POWER_PICTURE), $$size KB"; \
+	    [ $$size -le $(README_PICTURE_MAX_KB) ] || { echo "power-picture: over $(README_PICTURE_MAX_KB) KB"; exit 1; }
+
+doc-pictures: readme-picture routed-pictures spare-picture power-picture
