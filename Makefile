@@ -98,6 +98,8 @@ include eco/power.mk
 include one_lane/one_lane.mk
 include one_lane/proofs.mk
 include tools/mutant_proofs.mk
+include tools/power_estimate.mk
+include flow/power.mk
 include flow/pictures.mk
 
 # Tests
