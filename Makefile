@@ -98,6 +98,7 @@ include eco/power.mk
 include one_lane/one_lane.mk
 include one_lane/proofs.mk
 include tools/mutant_proofs.mk
+include tools/power_equiv.mk
 include tools/power_estimate.mk
 include flow/power.mk
 include flow/pictures.mk
