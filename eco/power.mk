@@ -12,8 +12,11 @@ $(POWER_SRC)/linked: $(POWER_SRC)/applied
 	@for name in $(POWER_LINKED); do rm -rf $(POWER_SRC)/$$name; ln -s $(CURDIR)/$$name $(POWER_SRC)/$$name; done
 	@touch $@
 
+# The floorplan copies the pins of the two-lane block's own floorplan, which every later revision has kept, so that
+# the revision has release 1.4's pins and pin order.
+POWER_PINS = $(LAYOUT_DIR)/1_floorplan.def
 POWER_MAKE = $(MAKE) --no-print-directory -C $(POWER_SRC) BUILD=$(abspath $(POWER_DIR)) LANES=2 PERIOD=$(POWER_PERIOD) \
-             THREADS=$(THREADS) PYTHON=$(PYTHON)
+             THREADS=$(THREADS) PYTHON=$(PYTHON) PIN_REFERENCE_DEF=$(abspath $(POWER_PINS))
 
 # Power recovery on the routed database
 # Inside the copy, LAYOUT_DIR is the power revision's layout folder.
@@ -33,10 +36,10 @@ $(eval $(call spare_base,power,$(LAYOUT_DIR)/5_recover,$(POWER_PERIOD)))
 
 .PHONY: recover power-layout power-synth power-place power-cts power-route power-recover power-spare power
 
-power-synth power-place power-cts power-route power-recover: power-%: $(POWER_SRC)/linked
+power-synth power-place power-cts power-route power-recover: power-%: $(POWER_SRC)/linked $(LAYOUT_DIR)/1_floorplan.odb
 	@$(POWER_MAKE) $*
 
-power-spare: $(POWER_SRC)/linked
+power-spare: $(POWER_SRC)/linked $(LAYOUT_DIR)/1_floorplan.odb
 	@$(POWER_MAKE) $(abspath $(POWER_DIR))/spare/power/10_spare.gds
 
 power-layout: power-spare
@@ -87,7 +90,7 @@ power-inner-ci:
 	@$(MAKE) --no-print-directory flow-gate
 	@$(MAKE) --no-print-directory $(POWER_FINAL).odb
 
-power-ci: $(POWER_SRC)/linked
+power-ci: $(POWER_SRC)/linked $(LAYOUT_DIR)/1_floorplan.odb
 	@$(POWER_MAKE) power-inner-ci
 
 # The revision's netlists against the power RTL
@@ -104,5 +107,42 @@ power-equiv: $(POWER_SRC)/linked
 handoff-power: $(POWER_SRC)/linked
 	@$(POWER_MAKE) power-inner-handoff-check
 
+# Clock gate coverage
+# The sustained workload runs on the final netlist for the power estimate. Its clock table and activity give the
+# flops behind each gate and the share of the workload's cycles in which each gate is off. A fine-grain gate may
+# clock at most 32 flops, and the unit gates are named apart.
+POWER_ESTIMATE_DIR = $(POWER_DIR)/estimate
+POWER_UNIT_GATES := u_gram.u_clock_gate u_solver.u_gate u_synth.u_clock_gate
+GATE_COVERAGE = $(PYTHON) scripts/gate_coverage.py --unit-gates $(POWER_UNIT_GATES)
+
+.PHONY: power-estimate-final power-coverage power-coverage-bad
+
+power-estimate-final: power-layout
+	@$(MAKE) --no-print-directory power-estimate ESTIMATE_ODB=$(POWER_DIR)/spare/power/10_spare.odb \
+	    ESTIMATE_DIR=$(POWER_ESTIMATE_DIR) ESTIMATE_SRC=$(POWER_SRC)
+
+power-coverage: power-estimate-final
+	@$(GATE_COVERAGE) --clocks $(POWER_ESTIMATE_DIR)/clocks.tsv --saif $(POWER_ESTIMATE_DIR)/activity.saif \
+	    --report $(POWER_ESTIMATE_DIR)/gate_coverage.tsv
+
+# Show the coverage check failing on a made-up case with a gate over its flop limit and a gate without activity
+power-coverage-bad:
+	@mkdir -p $(POWER_DIR)/coverage_bad
+	@if $(PYTHON) scripts/gate_coverage.py --unit-gates u_unit.u_gate --clocks tests/cases/gate_coverage/clocks.tsv \
+	    --saif tests/cases/gate_coverage/activity.saif --report $(POWER_DIR)/coverage_bad/gate_coverage.tsv \
+	    >$(POWER_DIR)/coverage_bad/check.log; then \
+	    cat $(POWER_DIR)/coverage_bad/check.log; echo "power-coverage-bad: the check passed the bad case"; exit 1; fi
+	@grep '^FAIL' $(POWER_DIR)/coverage_bad/check.log
+	@[ "$$(grep -c '^FAIL' $(POWER_DIR)/coverage_bad/check.log)" -eq 2 ] && \
+	    grep -q '^FAIL gate coverage: u_unit.g_word\[1\].u_clock_gate.u_icg clocks 33 flops, limit 32$$' \
+	        $(POWER_DIR)/coverage_bad/check.log && \
+	    grep -q '^FAIL gate coverage: u_unit.g_word\[1\].u_clock_gate.u_icg has no activity in ' \
+	        $(POWER_DIR)/coverage_bad/check.log || \
+	    { echo "power-coverage-bad: the check failed for another reason"; exit 1; }
+	@echo "power-coverage-bad: the check failed on both faults as it should"
+
 power-checks: $(POWER_SRC)/linked
-	@$(POWER_MAKE) power-inner-checks
+	@status=0; \
+	$(POWER_MAKE) power-inner-checks || status=1; \
+	$(MAKE) --no-print-directory power-coverage || status=1; \
+	exit $$status

@@ -146,7 +146,37 @@ for {set chain $core_chains} {$chain < $core_chains + $scan_chains_register} {in
 # Both trees then start from the centre of the die, which keeps their insertion delay short and alike.
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names $clock_ports -region top:[expr {$middle - 5}]-[expr {$middle + 5}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+    # Copy the pins of an earlier layout
+    # A revision laid out afresh that must drop into an earlier one's place on the chip takes that layout's pin
+    # shapes, since the pin placer's result follows the netlist.
+    set handle [open $::env(PIN_REFERENCE_DEF)]
+    set text [read $handle]
+    close $handle
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_units
+    if {$reference_units != [$block getDbUnitsPerMicron]} { error "floorplan: $::env(PIN_REFERENCE_DEF) has other units" }
+    regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_section
+    set copied 0
+    foreach {match entry} [regexp -all -inline {\n\s*- ([^;]*;)} $pin_section] {
+        if {![regexp {^(\S+) \+ NET} $entry -> name] || [string match "*+ SPECIAL*" $entry]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+            ![regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+            error "floorplan: pin $name of $::env(PIN_REFERENCE_DEF) is not one placed shape facing north"
+        }
+        set bterm [$block findBTerm [string map {\\ {}} $name]]
+        if {$bterm eq "NULL"} { error "floorplan: no port $name for the pin of $::env(PIN_REFERENCE_DEF)" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] { $bterm getSigType }] {POWER|GROUND}]]
+    if {$copied != $ports} { error "floorplan: $copied pins copied for $ports ports" }
+    puts "floorplan: $copied pins copied from $::env(PIN_REFERENCE_DEF)"
+} else {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 # Build the power grid
 source flow/pdn.tcl

@@ -5,8 +5,9 @@ LAYOUT_NETLIST ?= $(SYNTH_DIR)/synth.v
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_THREADS ?= 4
 CTS_ARGS ?=
+PIN_REFERENCE_DEF ?=
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) PERIOD=$(PERIOD) \
-             FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp CTS_ARGS='$(CTS_ARGS)'
+             FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp CTS_ARGS='$(CTS_ARGS)' PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/place.tcl flow/scan_stitch.tcl
@@ -39,7 +40,9 @@ endef
 LAYOUT_STAMP_VARS = PERIOD=$(PERIOD) SDC=$(LAYOUT_SDC) DIR=$(LAYOUT_DIR)
 
 # Floorplan, grid and scan swap
-$(eval $(call content_stamp,layout_floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_STAMP_VARS)))
+# PIN_REFERENCE_DEF names a layout whose pins the floorplan copies instead of placing its own.
+$(eval $(call content_stamp,layout_floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS) $(PIN_REFERENCE_DEF),\
+    $(LAYOUT_STAMP_VARS)))
 $(LAYOUT_DIR)/1_floorplan.odb: THREADS = $(LAYOUT_THREADS)
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/layout_floorplan.hash
 	$(call run_stage,floorplan)
