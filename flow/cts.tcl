@@ -52,6 +52,27 @@ dict for {name gate} $macro_gates {
         [expr {([$box yMin] + [$box yMax]) / 2 - [$macro_gate_master getHeight]}]
 }
 
+# Size the fine-grain gates by their load
+# A gate stands in the place of a leaf buffer, so it is given the drive of one for the flops that it clocks. The
+# unit gates, which drive a tree of their own, and the macros' gates keep their size.
+set sized_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in [dict values $macro_gates]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    foreach {limit cell} $clock_fine_gate_sizes {
+        if {$sinks <= $limit} {
+            if {[[$inst getMaster] getName] ne $cell} {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+                incr sized_gates
+            }
+            break
+        }
+    }
+}
+if {$sized_gates} { puts "cts: $sized_gates fine-grain gates sized for their load" }
+
 # Build both trees
 # CTS_ARGS carries the tree builder's own options, such as a bound on skew, from the tool settings.
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]

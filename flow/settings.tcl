@@ -90,6 +90,8 @@ set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_macro_gate ICGx5_ASAP7_75t_L
 set clock_macro_gate_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                               BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# A fine-grain clock gate gets the drive of a leaf buffer for the flops behind it: at most this many flops on each size
+set clock_fine_gate_sizes {8 ICGx1_ASAP7_75t_L 16 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 64 ICGx4_ASAP7_75t_L}
 set clock_reg_alignment_ps 10
 set clock_insertion_limit_ps 380
 set clock_skew_limit_ps 60
