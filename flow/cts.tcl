@@ -165,31 +165,9 @@ read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
 # Size the buffer behind each macro's gate
-# The tree builder puts a buffer behind each gate that clocks a macro and clocks those macros well ahead of the
-# flops. Each buffer is given the size, from the list, that brings its macro closest to the mean arrival of clk's
-# sinks at the slow corner.
-if {[dict size $macro_gates]} {
-    set target [mean_clock_arrival clk ss]
-    dict for {name gate} $macro_gates {
-        set pin [[$block findInst $name] findITerm clk]
-        set driver ""
-        foreach iterm [[$pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set best ""
-        set best_gap 1e9
-        foreach cell $clock_macro_gate_buffers {
-            $driver swapMaster [[ord::get_db] findMaster $cell]
-            set gap [expr {abs([get_property [sta::db_to_sta_pin $pin] arrival_max_rise] - $target)}]
-            if {$gap < $best_gap} {
-                set best $cell
-                set best_gap $gap
-            }
-        }
-        $driver swapMaster [[ord::get_db] findMaster $best]
-        puts "cts: $name behind $best, [format %.1f $best_gap] ps from the mean arrival of clk"
-    }
+# The tree builder clocks the macros behind their own gates well ahead of the flops.
+source flow/macro_clocks.tcl
+if {[balance_gated_macros cts]} {
     detailed_placement
     estimate_parasitics -placement
 }

@@ -86,7 +86,7 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 	@echo "picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).png, $(PICTURE_WIDTH) pixels wide"
 
 # Clock tree, macro clocks and hold
-CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/cts.tcl flow/macro_clocks.tcl
 
 $(eval $(call content_stamp,layout_cts,$(LAYOUT_DIR)/2_place.odb $(LAYOUT_SDC) $(CTS_SCRIPTS),$(LAYOUT_STAMP_VARS) CTS_ARGS=$(CTS_ARGS)))
 $(LAYOUT_DIR)/3_cts.odb: THREADS = $(LAYOUT_THREADS)
@@ -97,7 +97,7 @@ $(LAYOUT_DIR)/3_cts.odb: $(STAMPS)/layout_cts.hash
 cts: $(LAYOUT_DIR)/3_cts.odb
 
 # Routing, fill and extraction
-ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/route.tcl flow/macro_clocks.tcl
 
 $(eval $(call content_stamp,layout_route,$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_SDC) $(ROUTE_SCRIPTS),$(LAYOUT_STAMP_VARS)))
 $(LAYOUT_DIR)/4_route.odb: THREADS = $(LAYOUT_THREADS)

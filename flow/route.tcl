@@ -107,6 +107,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Size the buffer behind each macro's gate again on the extracted wires
+# The routed leaf nets of the flops are slower than the placement's estimate, which left the gated macros 20 to
+# 30 ps ahead of the mean arrival. The resized buffers are legalized and routed again with the hold buffers below.
+source flow/macro_clocks.tcl
+balance_gated_macros route
+
 # Repair hold on the extracted wires
 # The margin of the global-route repair is used up at the SRAM write-data pins once the real wires are in, and the
 # sign-off, which times each corner in a session of its own, reads about 1 ps less there than this session. A 5 ps
