@@ -136,14 +136,14 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off
-# make signoff signs off release 1.5: release 1.4's eight configurations as make signoff RELEASE=1.4 does, then the
-# power revision at both periods with its own checks, views and proof. RELEASE=1.4 signs off release 1.4: release
-# 1.3's four configurations as make signoff RELEASE=1.3 does, and after them both spare-cell bases and both
-# metal-fix revisions, each group followed by the project's own checks, which run even where sign-off fails, and the
-# equivalence proofs of every ECO netlist. RELEASE=1.3 signs off release 1.3 alone: both revisions of release 1.1's
-# functional ECO, the 1.10 GHz grade and the one-lane derivative. RELEASE=1.2 signs off release 1.2, with the
-# derivative's routed layout before its read-back round, RELEASE=1.1 release 1.1 alone, and RELEASE=1.0 release
-# 1.0's two revisions. SIGNOFF_FLAGS passes options such as --release to the sign-off command.
+# make signoff signs off release 1.5: it rebuilds every result, those of releases 1.0 to 1.4 included, and signs
+# off the power revision at both periods with its own checks, views and proof. RELEASE=1.4 signs off release 1.4's
+# eight configurations: release 1.3's four as make signoff RELEASE=1.3 does, and after them both spare-cell bases
+# and both metal-fix revisions, each group followed by the project's own checks, which run even where sign-off
+# fails, and the equivalence proofs of every ECO netlist. RELEASE=1.3 signs off release 1.3 alone: both revisions
+# of release 1.1's functional ECO, the 1.10 GHz grade and the one-lane derivative. RELEASE=1.2 signs off release
+# 1.2, with the derivative's routed layout before its read-back round, RELEASE=1.1 release 1.1 alone, and
+# RELEASE=1.0 release 1.0's two revisions. SIGNOFF_FLAGS passes options such as --release to the sign-off command.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-one-lane signoff-metal \
         signoff-power
 
@@ -220,16 +220,15 @@ signoff-power: all
 	@status=0; \
 	signoff run signoff/cre_power.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cre_power_base.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in power-checks handoff-power power-rtl-equiv; do \
+	for check in power-checks handoff-power power-rtl-equiv power-equiv; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
+# Release 1.5 rebuilds every earlier release's databases with make all and signs off the power revision. The
+# earlier releases' configurations are signed off by their own RELEASE.
 signoff-1.5: all
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
-	$(MAKE) --no-print-directory signoff-power || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory signoff-power
 
 # Constraints and taps before routing, on the placed DEF once layout gives one
 EARLY_INPUT ?= $(SYNTH_DIR)/synth.v

@@ -426,3 +426,112 @@ with both lanes clipping in one beat.
        test-metal``. The read-side unit test's clip vectors cover it too,
        with a bad case that ANDs the clip with the sign
        (``tests/cases/synth_flag_sign.patch`` in the copy).
+
+Release 1.5: power revision of the 1.05 GHz product
+---------------------------------------------------
+
+The plan of release 1.5, a power revision laid out afresh from RTL for at most
+125 mW of workload power, was reviewed against the requirements and the plan
+alone, by reading it and recomputing its figures from the kit's Liberty
+tables. One finding was serious. The SRAMs' fixed share, the gate enable
+budget, the 1.000 ns timing of the same layout, the SLVT share and the scan
+test enables were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A solver register-file word has no reset. With the reset in its gate's
+       enable, the netlist loads the FMA's output while ``rst_n`` is low and
+       the word is not written, so the register-by-register proof fails on
+       every word, and on the snapshot and the weight sets too.
+     - serious
+     - A new gate's enable is exactly the RTL's load condition of its flops.
+       The reset joins it only where every flop behind the gate has a
+       synchronous reset, and flops with and without a reset never share a
+       gate. Operand isolation is used only ahead of logic whose results
+       reach no register that loads in those cycles.
+     - No flop behind a new gate has a reset, so no new enable holds one
+       (section *Power revision* of the specification). The clock gate test
+       of ``make test-power`` runs each changed unit beside metal revision
+       1's and compares every gated register and every output in every cycle,
+       resets in mid-run included, and ``make test-power-bad`` shows it
+       failing on a gate that lost its reset term and on a narrowed enable.
+       ``make power-rtl-equiv`` proves the power RTL equal to metal revision
+       1's register by register. No operand isolation was added.
+   * - P2
+     - The revision is synthesized afresh, so the FMA's 24 x 24 mantissa
+       product and the centering multiplier are rebuilt, and a netlist
+       compared with RTL can leave such points undecided.
+     - moderate
+     - Two steps: the power RTL against metal revision 1's RTL, where the
+       arithmetic is the same on both sides, then the final netlist against
+       the power RTL's own synthesized netlist by the sign-off's equivalence
+       check, with its RTL check on top.
+     - ``make power-rtl-equiv`` (first step) and the sign-off's equiv and
+       rtl items on ``cre_power`` and ``cre_power_base`` (second step). The
+       synthesized and routed netlists are also proved equal to the power
+       RTL by the project's own proof (``make equiv`` and ``make equiv-route``
+       in the copy).
+   * - P3
+     - An ICGx4 driving 11.5 to 23 fF takes 56 to 85 ps at SS, so a gate
+       added as a stage on 320 ps of insertion gives 376 to 405 ps on its
+       branch, and a port register behind such a gate stands 56 to 85 ps from
+       the mean arrival.
+     - moderate
+     - Each fine-grain gate takes the place of the leaf buffer of its flops,
+       its load is limited, the tree's target leaves room under 380 ps, and
+       port registers stay off the fine gates.
+     - Each gate drives at most 32 flops and is a node of the tree that the
+       tree builder balances. The first layout, with each SRAM's gate added
+       as a stage below the tree, gave 96 ps of spread at SS after the tree
+       (``runs/power.rst``). The own clock check reports the gated branches
+       apart at SS and FF, and the sign-off's clocks item judges the port
+       registers.
+   * - P4
+     - The kit's TT tables give SLVT cells 25 to 50% more internal energy per
+       transition than LVT ones and RVT cells 8 to 20% less, and the listed
+       registers give only 4 to 7 mW of the 12 mW by gating.
+     - moderate
+     - Threshold voltage and downsizing on paths with slack join the means,
+       and the record splits the 12 mW between them from release 1.4's
+       breakdown before any change.
+     - The breakdown of run S31 in ``runs/power.rst``, which also found the
+       SRAM clocks' 51 mW that the plan had counted as fixed, and the
+       recovery stage (``flow/recover.tcl``), which takes SLVT cells back to
+       LVT on paths with slack. RVT was not needed for the goal and is not
+       used.
+   * - P5
+     - The snapshot shifts one word a cycle into the solver, which reads it
+       as it shifts, so gating it while the solver reads it stops that
+       34-cycle transfer.
+     - minor
+     - The snapshot is gated outside its shift, from the end of the shift to
+       the next tile-end copy.
+     - The snapshot's enable is on in every shift cycle. The locked
+       testbench's back-to-back tiles pass on the power RTL, the clock gate
+       test compares the snapshot with metal revision 1's every cycle, and
+       ``make test-power-bad`` shows it failing on a snapshot gated during
+       its shift.
+   * - P6
+     - 10,567, 2,333 and 187 flops sum to 13,087, not 13,122, and the 187
+       ``clk_reg`` flops run at half the core clock.
+     - minor
+     - The plan counts the functional ECO's 35 flops and the half rate.
+     - The breakdown in ``runs/power.rst`` counts 13,122 flops by gate and
+       clock on release 1.4's layout and on the power revision's.
+
+The breakdown found one more fault of the plan, which the review had not
+seen. The plan took the 18 SRAMs as a fixed 45 mW and left 92 mW to the logic.
+The sign-off adds 2.5 mW for each SRAM to the power that the SRAM's Liberty
+view gives, and that view charges 1.345 pJ on every clock edge whether or not
+the macro is enabled. Of release 1.4's 137.1 mW, the macros took 98.6 mW and
+the logic 38.5 mW, so the goal asked for a third of the logic's power, and
+the SRAM clocks held most of what could be saved. The revision gates each
+SRAM's clock with its chip enable (specification, section *Power revision*).

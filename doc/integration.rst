@@ -135,6 +135,34 @@ folders in the same way. On the views of runs W2 and W3 every group agreed
 within 4.7 ps, the largest difference again on the setup of the register
 port's inputs at SS.
 
+Release 1.5 adds a power revision of the 1.05 GHz grade (``cre_power``),
+laid out afresh from metal revision 1's RTL with clock gates added, so its
+function and ``PARAMS`` (``0x00000102``) are those of metal revision 1. Its
+outline and every pin's shape, layer and order are release 1.4's, copied from
+the two-lane block's floorplan, so it drops into the place of either release
+1.4 grade without a change at the top. Cells, placement, wires and the clock
+tree are new, so its views and timing differ from release 1.4's, and its
+masks are all new. The same database is timed at 1.000 ns as
+``cre_power_base``. ``make handoff-power`` writes its views at both periods and
+reads them back like ``make handoff-check``:
+
+==========================================  =======  ========================================
+Folder                                      Clock    Built from
+==========================================  =======  ========================================
+``build/power/cre/handoff/power_952/``      952 ps   ``build/power/spare/power/10_spare.odb``,
+                                                     ``10_spare.spef``, ``10_spare.gds``
+``build/power/cre/handoff/power_1000/``     1000 ps  the same database
+==========================================  =======  ========================================
+
+On the views of run G10 every port group agreed with flat timing within
+4.8 ps at both periods, the largest difference again on the setup of the
+register port's inputs at SS.
+
+The power revision's clock tree has 244 more clock gates than release 1.4's,
+18 of them on the SRAM clocks, so its insertion and skew are its own (section
+*Timing budgets* gives the limits, and the README the measured figures). Its
+workload power is given under *Power*.
+
 Placement and pins
 ------------------
 
@@ -192,6 +220,13 @@ The grid is fed from M9 pins over the whole block. Each SRAM counts as 2.5 mW
 in the static drop, which the block holds to 3% of the supply on each rail.
 The chip's own drop adds to the block's, so the top's share of the budget is
 3% less the block's measured figure.
+
+On the sustained workload at TT, with each SRAM taken as 2.5 mW, the 1.05 GHz
+grade of release 1.4 takes 137.1 mW and the power revision 94.3 mW (runs S31
+and S35). Most of the difference is the SRAMs' clock, which the power
+revision stops in every cycle in which an SRAM is not accessed, about two
+thirds of the cycles on that workload. The power revision's static drop is
+0.54%.
 
 One-lane derivative
 -------------------

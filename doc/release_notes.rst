@@ -9,6 +9,106 @@ of earlier ones byte for byte, so that ``make signoff RELEASE=1.2``, ``1.1`` or
 run named here. The SRAMs have a typical timing view only, so figures on paths
 through them are estimates.
 
+Release 1.5
+-----------
+
+Release 1.5 adds a power revision of the two-lane block at 1.05 GHz
+(``cre_power``), laid out afresh from RTL with metal revision 1's function,
+release 1.4's outline, pins and pin order, and a goal of at most 125 mW of
+workload power at 0.952 ns. The same database is timed at 1.000 ns as
+``cre_power_base``. Releases 1.0 to 1.4 are unchanged and rebuild byte for
+byte.
+
+The breakdown of release 1.4's 1.05 GHz database (run S31, 137.1 mW) came first
+(*Power of the 1.05 GHz product and the split of the power goal*, a run
+record). It found that the SRAM model's Liberty charges each macro's clock
+edges whether or not the macro is enabled, so the 18 SRAM clocks took 51 mW,
+and that the logic took 38.5 mW, not the 92 mW that the plan had assumed. The
+record split the 12.1 mW that the goal asks for between the means from that
+breakdown: SRAM clock gating 35.1 mW, the register groups 7.2 mW, threshold
+voltage 0.4 to 0.9 mW and downsizing 0.3 to 1.0 mW, each from the measured
+load shares of the workload. ``make power-estimate`` gives the same groups for
+any database of the flow and came within 0.11 mW of S31 on S31's database.
+
+The RTL change (``eco/power/rtl.patch``, applied on metal revision 1's copy by
+``make power-src``) adds 244 clock gates and nothing else: one on each SRAM's
+clock, enabled by its chip enable, and 226 fine-grain gates of at most 32
+flops each on 6,120 flops that hold their value for many cycles, each enabled
+by exactly its flops' load condition (*Computed-reference engine
+specification*, section *Power revision*). Each word behind a gate of its own
+is a register of its own, because the sign-off's RTL reader leaves an array
+written on several clocks as an unmapped memory. The layout (``make power``)
+copies the pins of the two-lane block's floorplan, keeps each SRAM behind its
+gate as a node of the tree with the buffer behind the gate sized to the mean
+arrival, sizes each fine-grain gate for its load, swaps SLVT cells back to LVT
+after routing where 15 ps of setup slack stays (``flow/recover.tcl``), and
+adds the spare set of release 1.4's rules.
+
+``make test-power`` runs every unit test, the locked testbench with both bench
+patches and the four-state reset check on the power copy, and a clock gate test
+that runs each changed unit beside metal revision 1's every cycle. ``make
+test-power-bad`` shows that test failing on four broken gate enables.
+``make power-rtl-equiv`` proves the power RTL equal to metal revision 1's
+register by register with the gates as enables, with the SRAM wrappers' gates
+proved apart by induction, and ``make power-equiv`` proves the synthesized and
+final netlists equal to the power RTL. ``make power-checks`` runs the own
+checks on the layout and the clock gate coverage, and ``make handoff-power``
+writes and reads back the views at 952 and 1000 ps.
+
+The layout took ten runs (G1 to G10, *Power of the 1.05 GHz product and the
+split of the power goal*). An SRAM gate added as a stage below the tree made
+the macros the tree's latest sinks, and the sign-off's RTL reader could not
+read arrays written on several clocks, so the RTL keeps each such word in a
+register of its own. The pin placer's result followed the netlist until the
+floorplan copied the pins. On G10 the sign-off command gave ``SIGNOFF PASS
+cre_power`` (run S35, 29 passed, from the working tree at commit
+``7d47984``) with these figures, and ``cre_power_base`` passed on the same
+database at 1.000 ns (run S36):
+
+==========================================  ===============  ==================
+Figure                                      ``cre_power``    ``cre_eco_metal``
+                                            (S35)            (S31)
+==========================================  ===============  ==================
+workload power at TT, SRAMs at 2.5 mW       94.3 mW          137.1 mW
+internal, switching, leakage                33.0, 13.8, 2.4  74.3, 15.3, 2.5
+clock, sequential, combinational, macro     5.0, 11.7,       7.0, 17.6,
+                                            14.2, 63.3       13.9, 98.6
+setup at SS, hold at FF, 0.952 ns           +20.0, +10.0 ps  +35.7, +10.0 ps
+clock insertion and skew at SS              353, 50.5 ps     320, 36.4 ps
+clock insertion and skew at FF              202, 28.7 ps     186, 22.8 ps
+static IR drop                              0.54%            0.75%
+SLVT share                                  0.99%            6.44%
+placed cells, fill out                      91,426           87,244
+==========================================  ===============  ==================
+
+Against S31, the SRAMs' own power fell from 53.6 to 18.3 mW and the flops'
+and clock tree's from 24.6 to 16.8 mW, as the split predicted (35.1 and
+7.2 mW). The combinational cells take 0.3 mW more, in 4,182 more placed
+cells. The clock gate coverage check finds the fine-grain gates
+off in 93.8% of the workload's cycles, weighted by their flops, and the SRAM
+gates in 68.9%.
+
+Open in release 1.5:
+
+* The release is not yet signed off from a clean checkout of a release commit
+  under the release bars.
+* The fine-grain gates keep their flops' load condition, so the proof shows
+  that no gate stops a load but not that a gate is off whenever its flops
+  hold. The gate of the residual FIFO's first entry is on in 99.7% of the
+  workload's cycles, since that entry takes every beat that goes straight
+  through.
+* The SRAM gates are proved on the SRAM wrapper with the project's SRAM model,
+  apart from the register-by-register proof, and the two are joined by
+  argument. An idle SRAM's read data now holds, so the testbench no longer
+  sees an unknown value there.
+* The revision uses no RVT cells, no downsizing after routing and no operand
+  isolation. The goal was met without them, and the breakdown bounds their
+  gain at 0.4 to 0.9 and 0.3 to 1.0 mW.
+* The clock tree of the power revision keeps 27 ps of insertion and 9.5 ps of
+  skew to spare at SS, against 60 and 23.6 ps in release 1.4. Its gated
+  branches are the latest sinks.
+* ``make signoff RELEASE=1.4`` to ``1.0`` were not run whole in release 1.5.
+
 Release 1.4
 -----------
 

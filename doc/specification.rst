@@ -679,6 +679,85 @@ outputs                           open                                        ev
 scan chains                       no spare flop on a chain                    none
 ================================  ==========================================  ==============================
 
+Power revision
+--------------
+
+Release 1.5 is a power revision of the two-lane block at 1.050 GHz, laid out
+afresh from RTL with metal revision 1's function. Every register holds the same
+value in every cycle as in metal revision 1, ``PARAMS[11:8]`` still reads 1,
+and the ports, outline, pins and pin order are those of release 1.4's
+products. The same database is timed at 0.952 ns (``cre_power``) and at
+1.000 ns (``cre_power_base``). The RTL change is a patch on metal revision 1's
+copy (``eco/power/rtl.patch``) that adds clock gates and nothing else.
+
+The SRAM model charges 1.345 pJ on each clock edge, whether or not the macro
+is enabled, so the 18 macro clocks took 51 mW of release 1.4's 137.1 mW. Each
+macro now has a clock gate of its own inside the SRAM wrapper, enabled by the
+macro's chip enable, so a macro sees a clock edge only in a cycle in which it
+reads or writes. Its chip enable stays connected. With its clock stopped, the
+macro's read data holds its last value instead of going unknown after an idle
+cycle. The tile buffer captures the read data only in the cycle after a read,
+so nothing reads it then.
+
+Fine-grain gates stop registers that hold their value for many cycles. Each
+gate drives at most 32 flops, so a wide register is split over several gates
+with the same enable. A gate's enable is exactly the RTL's load condition of
+its flops, and the flops keep their load condition in front of them, so a gate
+that is always on changes nothing. No flop behind a new gate has a reset, so no
+new enable includes one. A gate whose flops all have a synchronous reset would
+take the reset into its enable, as the unit gates do, and flops with and
+without a reset never share a gate. Every gate takes ``scan_en`` as its test
+enable, and every enable comes from registers or a short decode of them.
+
+================================  =====  =========================================  =====
+Registers                         Gates  Enable                                     Flops
+================================  =====  =========================================  =====
+SRAM clocks                       18     the macro's chip enable                    none
+tile fields of each slot          9      tile start for that slot                   252
+weights, offset and status of     15     solve done for that slot                   387
+each slot
+write data of each slot           15     a write to that slot                       420
+read row of each slot             15     a read in the cycle before                 420
+Gram result snapshot              34     the tile-end copy and every shift cycle    1,020
+solver register file              27     the word's write, from the FMA or a load   864
+solver roots, sums and weights    19     the word's write                           434
+solver result and ridge           8      the solve's end, the snapshot's first      163
+                                         word
+synthesis selection and record    8      tile start, tile end                       200
+synthesis lanes' weights and      28     the next tile's load, the first beat       584
+thresholds
+residual and record FIFO entries  48     a write to that entry                      1,376
+================================  =====  =========================================  =====
+
+The snapshot's gates are on in every cycle of its shift into the solver and at
+the tile-end copy, and off from the end of the shift to the next copy. The
+port registers (the stream outputs' data and valid registers and the register
+port's read data) stay on the unit clocks, since their skew to the mean
+arrival is judged at the ports. The gates of the Gram, solver and synthesis
+units sit behind that unit's own gate. Of the 13,122 flops, 6,120 are behind a
+new gate, 5,961 behind a unit gate alone, 854 on ``clk`` with no gate and 187
+on ``clk_reg``.
+
+The tree is built over the gates. Each new gate is a node of the tree in the
+place of a leaf buffer, not a stage added below it, and the tree builder
+balances the flops behind it. Before the tree is built, each fine-grain gate is
+given the drive of a leaf buffer for its load: ICGx1 for up to 8 flops, ICGx2
+up to 16, ICGx3 up to 24 and ICGx4 above. An SRAM stays behind its own gate,
+which is an ICGx5 placed beside the macro's clock pin, and the buffer that the
+tree builder puts behind that gate is then sized so that the macro stands
+closest to the mean arrival of ``clk`` at SS. The other flops of the tile
+buffer and the three unit gates are clocked as before. The pins are copied
+from the two-lane block's own floorplan, which every earlier revision has
+kept, instead of being placed afresh.
+
+After routing, cells with setup slack to spare are swapped from SLVT back to
+LVT (``flow/recover.tcl``). A swap stands only where the cell's paths keep
+15 ps of setup slack at SS, the clock tree and the clock gates keep their
+threshold, and the wires do not change. The sign-off's libraries hold RVT
+cells too, but the revision does not use them, since the goal was met
+without them. The spare set of section *Spare cells* is then added to the
+recovered database by the same rules and checked by the same spare check.
+
 Budgets
 -------
 

@@ -44,7 +44,21 @@ C2     as P2, base as P5         spares      +32.1     0       +10.2       not r
 W1     metal rev. 1, base C1     metal fix   +15.0 k   0       +10.2       not read  0      69.0%  242.028 x 161.460   17 s     4
 W2     metal rev. 1, base C1     metal fix   +48.4 k   0       +10.2       not read  0      69.0%  242.028 x 161.460   24 s     4
 W3     metal rev. 1, base C2     metal fix   +32.1     0       +10.2       not read  0      69.0%  242.028 x 161.460   22 s     4
+G1     power rev., 72,268 cells  routing     +48.6     0       +9.9        0         0      67.2%  242.028 x 161.460   107 s    8
+G2     as G1                     routing     +33.6     0       +9.8        0         0      67.2%  242.028 x 161.460   110 s    8
+G3     as G1                     routing     +47.5     0       +10.1       0         0      67.2%  242.028 x 161.460   115 s    8
+G4     as G1                     routing     +26.3     0       +10.6       0         0      67.2%  242.028 x 161.460   134 s    8
+G5     power rev., 72,268 cells  routing     +20.2     0       +10.4       0         0      67.3%  242.028 x 161.460   112 s    8
+G6     as G5                     routing     +22.1     0       +9.6        0         0      67.2%  242.028 x 161.460   128 s    8
+G7     as G5                     routing     +24.7     0       +10.1       0         0      67.2%  242.028 x 161.460   115 s    8
+G8     as G5                     routing     +38.2     0       +10.1       0         0      67.2%  242.028 x 161.460   105 s    8
+G9     as G5, tree as G8         routing     +24.7     0       +10.1       0         0      67.2%  242.028 x 161.460   58 s     8
+G10    as G5                     routing     +33.3     0       +10.1       0         0      67.2%  242.028 x 161.460   104 s    8
 =====  ========================  ==========  ========  ======  ==========  ========  =====  =====  ==================  =======  =======
+
+The G runs are the power revision of release 1.5, laid out afresh from its own RTL (``make power``). Their slack is
+the routed stage's, before the recovery stage takes it to +15.0 ps, their utilization is the placement's, and
+their runtime leaves out the recovery and spare stages (12 to 37 s together). ``power.rst`` has what each changed.
 
 A ``g`` marks slack on global-route estimates, where the extraction was not yet read back. An ``f`` marks slack
 at the 1.10 GHz grade's period of 909 ps, and a ``k`` at the base revision's period of 1000 ps. DRC is the router's
@@ -102,6 +116,8 @@ Records of the runs that decided something:
   that closes it (R3).
 * ``fast_round2.rst``: the ends that miss at 909 ps grouped by unit and cause, and round 2 of the 1.10 GHz grade,
   which closes them (F1).
+* ``power.rst``: release 1.4's power by class, unit and threshold voltage, the split of the power goal between
+  the means, the power estimate of the flow, and the power revision's layout runs (G1 to G10).
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 

@@ -346,8 +346,74 @@ before its spare set, with the power revision's copy of the testbench) the
 estimate gives 94.6 mW: macro 63.3 mW (35.0 mW less than W3's estimate, as
 the SRAM gating above predicts), sequential 11.7 mW and clock 5.2 mW (7.6 mW
 less together, against the 7.4 mW of the register groups before the gates'
-own power) and combinational 14.4 mW (0.2 mW more). That database is work in
-progress, and its sign-off figure is not yet known.
+own power) and combinational 14.4 mW (0.2 mW more). That database is run G5's
+below. The sign-off's power check alone on G4 with its spare set (run S32)
+gave 94.3 mW.
+
+Layout runs of the power revision
+---------------------------------
+
+The power revision was laid out afresh from its RTL ten times, each from the
+stage that changed (``make power``, runs G1 to G10 in ``runs/README.rst``).
+Slack is the flow's own at SS and 952 ps, spread is the flow's at SS after
+routing, and the own check is ``make power-checks``' clock tree check at SS:
+
+=====  ===================================================  ======  ======  ========  ============
+Run    Change                                               Setup   Hold    Spread    Own check
+=====  ===================================================  ======  ======  ========  ============
+G1     SRAM gates taken off the tree and hung beside the     +48.6   +9.9    66.0 ps   374 / 65.5
+       leaf's feed in place of the macro buffer
+G2     the same, fed one level higher                        +33.6   +9.8    99.8 ps   not run
+G3     the gates left on the tree as sinks, the macros       +47.5   +10.1   91.7 ps   not run
+       hung on them after the tree
+G4     each macro left behind its gate, both nodes of the    +26.3   +10.6   48.7 ps   348 / 52.0
+       tree, the buffer behind the gate sized to the mean
+G5     each gated word a register of its own                 +20.2   +10.4   40.8 ps   not run
+G6     pins copied from the two-lane block's floorplan       +22.1   +9.6    51.5 ps   370 / 54.9
+G7     fine-grain gates sized for their load                 +24.7   +10.1   56.5 ps   not run
+G8     SRAM gates balanced again on the global routes        +38.2   +10.1   59.7 ps   356 / 60.2
+G9     SRAM gates balanced on the extracted wires instead    +24.7   +10.1   55.4 ps   not run
+G10    that balance against the derated mean                 +33.3   +10.1   49.9 ps   353 / 50.5
+=====  ===================================================  ======  ======  ========  ============
+
+The own check gives the insertion and the skew at SS in ps. Setup is before
+the recovery stage, which takes it to +15.0 ps in every run.
+
+G1 added each SRAM's gate as a stage below the tree, as design review finding
+P3 warned: the macros became the tree's latest sinks (374 ps), and the own
+check read 65.5 ps of skew. Feeding the gates a level higher (G2) loaded the
+upper nets with long wires and made the tile buffer's own flops late (406 ps).
+With the gates left on the tree as sinks (G3) the tree builder balanced the
+gates' clock pins, not the macros behind them, which came 55 ps later. In G4
+the macros stay behind their gates through the tree, and the tree builder
+balances them, but puts a buffer behind each gate and clocks the macros about
+25 ps ahead of the mean. A scan of buffer sizes for each macro (BUFx2 to
+BUFx12) took the spread after the tree from 60 to 42 ps.
+
+The first full sign-off of G4 (S33) failed two items. Its RTL check could not
+read the RTL, because the reader left each array whose elements are written on
+several gated clocks as an unmapped memory (``$mem_v2``), and its frozen check
+found no start database, which had not been built in that working tree. G5
+keeps each such word in a register of its own and drives the array from it.
+Its sign-off (S34), with release 1.4's database in place, then passed every
+item but the frozen pins: the pin placer follows the netlist, and 381 pins had
+moved against release 1.4. From G6 on the floorplan copies the pins of the
+two-lane block's own floorplan, which every release has kept.
+
+With the new pins the insertion grew to 370 ps in the own check. The fine-grain
+gates were all ICGx1, since the flow keeps the clock gates off its list of
+cells to resize, and each drove up to 32 flops. G7 gives each the drive of a
+leaf buffer for its load (ICGx1 up to 8 flops, x2 to 16, x3 to 24, x4 above),
+which took the insertion after the tree from 350 to 330 ps on G6's placement.
+After routing, though, the SRAMs came out 25 to 30 ps ahead of the flops'
+mean, because the routed leaf nets of the flops were slower than the
+placement's estimate, and with the buffers sized again on the global routes
+(G8) the own check read 60.2 ps of skew. G9 sized them on the extracted wires
+but measured each macro's derated late arrival against a mean without
+derates, so the macros stayed early. G10 takes both from the same derated late
+arrival. The macros then stand at 322.4 ps against the flops' mean of
+323.8 ps, and the own check reads 352.9 ps of insertion and 50.5 ps of skew at
+SS.
 
 Not done or not checked
 -----------------------
