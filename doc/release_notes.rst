@@ -62,8 +62,9 @@ read arrays written on several clocks, so the RTL keeps each such word in a
 register of its own. The pin placer's result followed the netlist until the
 floorplan copied the pins. On G10 the sign-off command gave ``SIGNOFF PASS
 cre_power`` (run S35, 29 passed, from the working tree at commit
-``7d47984``) with these figures, and ``cre_power_base`` passed on the same
-database at 1.000 ns (run S36):
+``7d47984``) with these figures, and ``SIGNOFF PASS cre_power_base`` on the
+same database at 1.000 ns (run S36, 28 passed, +68.0 ps of setup and +10.0 ps
+of hold, 92.0 mW):
 
 ==========================================  ===============  ==================
 Figure                                      ``cre_power``    ``cre_eco_metal``
@@ -107,6 +108,10 @@ Open in release 1.5:
 * The clock tree of the power revision keeps 27 ps of insertion and 9.5 ps of
   skew to spare at SS, against 60 and 23.6 ps in release 1.4. Its gated
   branches are the latest sinks.
+* The spare stage legalizes each cluster into the free sites of a layout that
+  it did not plan, and on G4 it left a spare flop 7.1 um from its cluster's
+  centre against the spare check's limit of 6 um. The check passed on G10,
+  but the stage does not hold the limit itself.
 * ``make signoff RELEASE=1.4`` to ``1.0`` were not run whole in release 1.5.
 
 Release 1.4

@@ -42,8 +42,8 @@ if {[dict size $macro_gates]} { puts "cts: [dict size $macro_gates] macros stay 
 
 # Size up the gates of the macros and put each beside its macro's clock pin
 # Each is a node of the tree like the fine-grain gates, so the tree builder balances it.
-set macro_gate_master [[ord::get_db] findMaster $clock_macro_gate]
 dict for {name gate} $macro_gates {
+    set macro_gate_master [[ord::get_db] findMaster $clock_macro_gate]
     $gate swapMaster $macro_gate_master
     set inst [$block findInst $name]
     set box [[$inst findITerm clk] getBBox]
@@ -54,9 +54,10 @@ dict for {name gate} $macro_gates {
 
 # Size the fine-grain gates by their load
 # A gate stands in the place of a leaf buffer, so it is given the drive of one for the flops that it clocks. The
-# unit gates, which drive a tree of their own, and the macros' gates keep their size.
+# unit gates, which drive a tree of their own, and the macros' gates keep their size. The derivative's settings
+# give no sizes, since it has no fine-grain gates.
 set sized_gates 0
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists clock_fine_gate_sizes] ? [$block getInsts] : {}}] {
     if {![string match ICG* [[$inst getMaster] getName]] || $inst in [dict values $macro_gates]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue

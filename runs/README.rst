@@ -208,6 +208,11 @@ S31    ``abdb128``  C1 on P2     spare PASS, release bars         +62.7       +9
 S31    ``abdb128``  C2 on P3     spare ECO PASS at 952, release   +35.6       +9.9       pass
 S31    ``abdb128``  W2 on C1     metal PASS, release bars         +62.0       +9.9       pass
 S31    ``abdb128``  W3 on C2     metal ECO PASS at 952, release   +35.7       +10.0      pass
+S32    working      G4           power PARTIAL, power alone       not read    not read   not run
+S33    working      G4           power FAIL: rtl, frozen          +10.9       +10.3      FAIL
+S34    working      G5           power FAIL: frozen pins          +20.5       +10.3      pass
+S35    ``7d47984``  G10          power PASS at 952 ps, record     +20.0       +10.0      pass
+S36    ``7d47984``  G10          power base PASS, record          +68.0       +10.0      as S35
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -314,3 +319,12 @@ S31 is the release 1.4 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a
 ``abdb128`` with 8 threads (239 minutes, exit 0). All eight configurations passed under the release bars (30
 passed each), every own check and all 14 equivalence proofs passed, and it rebuilt every database of releases 1.0
 to 1.4 byte for byte (against S18 and S27). ``release_1_4.rst`` has the figures and hashes.
+
+S32 to S36 are the runs of release 1.5's power revision in the working tree. S32 ran the power check alone on
+G4 and gave 94.3 mW. S33 failed the RTL check, which could not read arrays written on several gated clocks, and
+the frozen check, whose start database, release 1.4's 1.05 GHz layout, had not been built in that tree, and the
+own checks failed the spare check on G4, where the spare stage left a spare flop 7.1 um from its cluster's
+centre against the limit of 6 um. S34 failed only the frozen pins, which the pin placer had moved. S35 and S36
+are the sign-off command on G10 at 952 and 1000 ps, from the working tree at commit ``7d47984``, and wrote the
+rows of ``signoff.csv``: ``SIGNOFF PASS cre_power: 29 passed`` (94.3 mW) and ``SIGNOFF PASS cre_power_base:
+28 passed`` (92.0 mW). ``power.rst`` has the figures.

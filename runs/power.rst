@@ -415,6 +415,35 @@ arrival. The macros then stand at 322.4 ps against the flops' mean of
 323.8 ps, and the own check reads 352.9 ps of insertion and 50.5 ps of skew at
 SS.
 
+The own checks passed on G10 (``make power-checks``): scan shift through all
+16 chains, insertion and skew within their limits at SS and FF (352.9 and
+50.5 ps at SS, 202.2 and 28.7 ps at FF), SLVT at 0.99% of 91,426 cells, the
+floorplan and pin sides, the spare check and the clock gate coverage. On G4
+the spare check had failed: the spare stage legalized a spare flop 7.1 um
+from its cluster's centre, against the check's limit of 6 um. Its views read
+back within 4.8 ps of flat timing at both periods (``make handoff-power``).
+
+The sign-off command passed on G10 (runs S35 and S36, from the working tree at
+commit ``7d47984``):
+
+==========================  ================  ================
+Figure                      ``cre_power``     ``cre_power_base``
+==========================  ================  ================
+period                      0.952 ns          1.000 ns
+verdict                     PASS, 29 passed   PASS, 28 passed
+setup at SS, hold at FF     +20.0, +10.0 ps   +68.0, +10.0 ps
+workload power at TT        94.3 mW           92.0 mW
+clock, sequential           5.0, 11.7 mW
+combinational, macro        14.2, 63.3 mW
+static IR drop              0.54%             0.51%
+==========================  ================  ================
+
+The estimate of the flow gave 94.8 mW on the same database, 0.5 mW above the
+sign-off's figure. The clock gate coverage check finds the 226 fine-grain
+gates off in 93.8% of the workload's cycles, weighted by their flops (the
+least, the residual FIFO's first entry, in 0.3%), the 18 SRAM gates in 68.9%,
+and the three unit gates in 25.8%.
+
 Not done or not checked
 -----------------------
 

@@ -134,6 +134,36 @@ cre_peak,setup_slack_ns,0.06192
 cre_peak,synth_cells,71780
 cre_peak,timed_endpoints,54828
 cre_peak,wire_length_um,891432
+cre_power,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_power,bench_pixels_per_lane_cycle,1
+cre_power,bench_tile_latency_cycles,246
+cre_power,cell_area_um2,13312.1
+cre_power,core_area_um2,37353.4
+cre_power,die_area_um2,39077.8
+cre_power,excepted_endpoints,0
+cre_power,exceptions,2
+cre_power,hold_slack_ns,0.010015
+cre_power,period_ns,0.952
+cre_power,power_mw,94.2929
+cre_power,setup_slack_ns,0.01997
+cre_power,synth_cells,72268
+cre_power,timed_endpoints,55316
+cre_power,wire_length_um,901731
+cre_power_base,bench_halfrate_pixels_per_lane_cycle,0.5111
+cre_power_base,bench_pixels_per_lane_cycle,1
+cre_power_base,bench_tile_latency_cycles,246
+cre_power_base,cell_area_um2,13312.1
+cre_power_base,core_area_um2,37353.4
+cre_power_base,die_area_um2,39077.8
+cre_power_base,excepted_endpoints,0
+cre_power_base,exceptions,2
+cre_power_base,hold_slack_ns,0.010015
+cre_power_base,period_ns,1
+cre_power_base,power_mw,92.0443
+cre_power_base,setup_slack_ns,0.06797
+cre_power_base,synth_cells,72268
+cre_power_base,timed_endpoints,55316
+cre_power_base,wire_length_um,901731
 cre_spare,bench_halfrate_pixels_per_lane_cycle,0.5111
 cre_spare,bench_pixels_per_lane_cycle,1
 cre_spare,bench_tile_latency_cycles,246
