@@ -89,10 +89,17 @@ cells. The clock gate coverage check finds the fine-grain gates
 off in 93.8% of the workload's cycles, weighted by their flops, and the SRAM
 gates in 68.9%.
 
+Release 1.5 is commit ``0514230``. Run S37, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of it (76 minutes, exit 0),
+gave ``SIGNOFF PASS cre_power: 30 passed`` and ``SIGNOFF PASS cre_power_base:
+29 passed`` under the release bars, passed the power revision's own checks,
+the clock gate coverage, the read-back of its views and both steps of its
+proof, and rebuilt the netlists, DEFs and GDS of releases 1.0 to 1.4 byte for
+byte, and the power revision's of run G10 (``runs/release_1_5.rst``). Later
+commits only record runs.
+
 Open in release 1.5:
 
-* The release is not yet signed off from a clean checkout of a release commit
-  under the release bars.
 * The fine-grain gates keep their flops' load condition, so the proof shows
   that no gate stops a load but not that a gate is off whenever its flops
   hold. The gate of the residual FIFO's first entry is on in 99.7% of the
@@ -113,6 +120,7 @@ Open in release 1.5:
   centre against the spare check's limit of 6 um. The check passed on G10,
   but the stage does not hold the limit itself.
 * ``make signoff RELEASE=1.4`` to ``1.0`` were not run whole in release 1.5.
+  S37 rebuilt their databases byte for byte.
 
 Release 1.4
 -----------

@@ -213,6 +213,8 @@ S33    working      G4           power FAIL: rtl, frozen          +10.9       +1
 S34    working      G5           power FAIL: frozen pins          +20.5       +10.3      pass
 S35    ``7d47984``  G10          power PASS at 952 ps, record     +20.0       +10.0      pass
 S36    ``7d47984``  G10          power base PASS, record          +68.0       +10.0      as S35
+S37    ``0514230``  G10          power PASS at 952 ps, release    +20.0       +10.0      pass
+S37    ``0514230``  G10          power base PASS, release bars    +68.0       +10.0      as S37
 =====  ===========  ===========  ===============================  ==========  =========  ==========
 
 S1 is described in ``signoff_first.rst``, the hold miss of S2 in
@@ -328,3 +330,10 @@ centre against the limit of 6 um. S34 failed only the frozen pins, which the pin
 are the sign-off command on G10 at 952 and 1000 ps, from the working tree at commit ``7d47984``, and wrote the
 rows of ``signoff.csv``: ``SIGNOFF PASS cre_power: 29 passed`` (94.3 mW) and ``SIGNOFF PASS cre_power_base:
 28 passed`` (92.0 mW). ``power.rst`` has the figures.
+
+S37 is the release 1.5 sign-off, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``0514230`` with 8 threads (76 minutes, exit 0). It rebuilt every result with ``make all``, the databases of
+releases 1.0 to 1.4 byte for byte against S18 and S27, and G10 byte for byte, and gave ``SIGNOFF PASS`` on
+``cre_power`` (30 passed) and ``cre_power_base`` (29 passed) under the release bars, with every own check, the
+clock gate coverage, the read-back of the views and both proofs passing. ``release_1_5.rst`` has the figures and
+hashes.
