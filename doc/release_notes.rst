@@ -121,6 +121,9 @@ Open in release 1.5:
   but the stage does not hold the limit itself.
 * ``make signoff RELEASE=1.4`` to ``1.0`` were not run whole in release 1.5.
   S37 rebuilt their databases byte for byte.
+* The power copy's make rules repeat those of metal revision 1's and the
+  derivative's copies, and the recovery stage repeats the other stage scripts'
+  loading of the database and constraints.
 
 Release 1.4
 -----------
