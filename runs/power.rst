@@ -444,6 +444,51 @@ gates off in 93.8% of the workload's cycles, weighted by their flops (the
 least, the residual FIFO's first entry, in 0.3%), the 18 SRAM gates in 68.9%,
 and the three unit gates in 25.8%.
 
+Breakdown before and after
+--------------------------
+
+``make power-breakdown`` on run S35's report and per-instance power, with the
+tables of G10's final database, matched the report's four groups to the last
+digit printed. Against run S31, by class (instances only, mW):
+
+================================================  =======  =======  ========
+Class                                             S31      S35      Change
+================================================  =======  =======  ========
+clock tree buffers and inverters                  6.999    4.862    -2.137
+clock gates                                       0.005    0.180    +0.175
+flops behind the tile buffer's new gates                   0.669
+flops behind the Gram unit's gates                6.487    5.457    -1.030
+flops behind the solver's gates                   2.149    1.421    -0.728
+flops behind the synthesis unit's gates           5.161    2.584    -2.577
+ungated flops on ``clk``                          3.644    1.457    -2.187
+flops on ``clk_reg``                              0.124    0.124    0
+SRAM macros, their own Liberty                    53.641   18.308   -35.333
+combinational cells                               13.899   14.230   +0.331
+SRAMs at 2.5 mW each                              45.000   45.000   0
+total                                             137.109  94.293   -42.816
+================================================  =======  =======  ========
+
+The tile buffer's flops were ungated in S31, so their 0.669 mW of S35 moved
+out of the ungated class. The flops and the tree together fell by 7.8 mW and
+the SRAMs by 35.3 mW, against the split's 7.2 and 35.1 mW. The gates
+themselves take 0.18 mW. Of the combinational cells, 14.12 mW are LVT and
+0.11 mW SLVT (12.21 and 1.69 mW in S31), and the hold buffers take 1.00 mW
+(0.73 mW in S31).
+
+By unit, the clock tree left out and the tile buffer without its SRAMs (mW):
+
+============  =====  =====
+Unit          S31    S35
+============  =====  =====
+``u_gram``    15.23  14.33
+``u_synth``   7.61   5.20
+``u_buffer``  4.11   2.62
+``u_solver``  3.02   2.25
+``u_ingest``  1.14   1.19
+``u_status``  0.23   0.22
+``u_regs``    0.13   0.13
+============  =====  =====
+
 Not done or not checked
 -----------------------
 
