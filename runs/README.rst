@@ -118,6 +118,9 @@ Records of the runs that decided something:
   which closes them (F1).
 * ``power.rst``: release 1.4's power by class, unit and threshold voltage, the split of the power goal between
   the means, the power estimate of the flow, and the power revision's layout runs (G1 to G10).
+* ``solver_ridge.rst``: the model's ridge test, which bounds the pivot error and sets the range of ridges free of
+  singular tiles at ``2^0`` to ``2^10``, and measures the distance of nearly collinear tiles from a
+  double-precision solve (Q1, and its bad case Q2). These are runs of the model, not of the layout.
 
 The whole flow from the netlist to the GDS (``make gds``) takes about two and a half minutes with 8 threads.
 
