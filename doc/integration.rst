@@ -192,7 +192,9 @@ whether it inverts.
 ``rst_n`` and ``s_axi_aresetn`` are synchronous to their own clocks and active
 low. Hold them for their minimum lengths (8 ``clk`` cycles and 4 ``clk_reg``
 cycles). Apply ``s_axi_aresetn`` at power-up together with ``rst_n``, because
-the register domain's state is undefined until it is reset.
+the register domain's state is undefined until it is reset. A core reset can
+end a residual tile or a record without ``tlast``, so reset the classifier's
+stream inputs with ``rst_n``.
 
 Timing budgets
 --------------

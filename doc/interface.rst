@@ -71,25 +71,26 @@ Registers
 The register port is AXI4-Lite with 32-bit data and a 12-bit byte address.
 Every access is a whole word: ``s_axi_wstrb`` is ignored and address bits
 ``[1:0]`` are ignored. An address not listed reads zero and ignores writes,
-with an OKAY response. Every response is OKAY.
+with an OKAY response. Bits that the table does not list read zero and ignore
+writes. Every response is OKAY.
 
-===========  ==================  ======  ==============  ==================================================
-Address      Name                Access  Reset           Description
-===========  ==================  ======  ==============  ==================================================
-``0x000``    ``ID``              RO      ``0x43524531``  identifies the engine
-``0x004``    ``PARAMS``          RO      ``LANES``       ``[3:0]`` lanes, ``[11:8]`` metal revision
-``0x010``    ``APPLY``           WO                      writing 1 to bit 0 copies the shadow set into the active set
-``0x020``    ``RIDGE``           RW      ``0x3C800000``  shadow ridge, binary32
-``0x024``    ``THRESH``          RW      ``0x00400040``  shadow thresholds, ``[9:0]`` positive, ``[25:16]`` negative
-``0x030``    ``ACTIVE_RIDGE``    RO      ``0x3C800000``  active ridge
-``0x034``    ``ACTIVE_THRESH``   RO      ``0x00400040``  active thresholds
-``0x040``    ``TILES_IN``        RO      0               tiles started, the next tile number
-``0x044``    ``TILES_OUT``       RO      0               records written into the record FIFO
-``0x048``    ``FRAMING_ERRORS``  RO      0               abandoned tiles
-``0x04C``    ``DROPPED_BEATS``   RO      0               beats discarded outside a tile
-``0x050``    ``SINGULAR``        RO      0               singular tiles
-``0x060``    ``STATUS``          RO/W1C  0               sticky events, see below
-===========  ==================  ======  ==============  ==================================================
+===========  ==================  ==============  ==============  ==================================================
+Address      Name                Access          Reset           Description
+===========  ==================  ==============  ==============  ==================================================
+``0x000``    ``ID``              RO              ``0x43524531``  identifies the engine
+``0x004``    ``PARAMS``          RO              ``LANES``       ``[3:0]`` lanes, ``[11:8]`` metal revision
+``0x010``    ``APPLY``           WO, reads zero                  writing 1 to bit 0 copies the shadow set into the active set
+``0x020``    ``RIDGE``           RW              ``0x3C800000``  shadow ridge, binary32
+``0x024``    ``THRESH``          RW              ``0x00400040``  shadow thresholds, ``[9:0]`` positive, ``[25:16]`` negative
+``0x030``    ``ACTIVE_RIDGE``    RO              ``0x3C800000``  active ridge
+``0x034``    ``ACTIVE_THRESH``   RO              ``0x00400040``  active thresholds
+``0x040``    ``TILES_IN``        RO              0               tiles started, the next tile number
+``0x044``    ``TILES_OUT``       RO              0               records written into the record FIFO
+``0x048``    ``FRAMING_ERRORS``  RO              0               abandoned tiles
+``0x04C``    ``DROPPED_BEATS``   RO              0               beats discarded outside a tile
+``0x050``    ``SINGULAR``        RO              0               singular tiles
+``0x060``    ``STATUS``          RO/W1C          0               sticky events, see below
+===========  ==================  ==============  ==============  ==================================================
 
 Counters are 32 bits and wrap. ``STATUS`` bits are set by the core and cleared
 by writing 1: ``[0]`` framing error, ``[1]`` singular tile, ``[2]`` any
@@ -137,8 +138,9 @@ register port's ready outputs are registered. They are low from the first
 has ended. A master drives no valid while ``s_axi_aresetn`` is low, as AXI
 requires, so the first cycle of that reset accepts nothing. While ``rst_n`` is asserted
 ``px_ready``, ``res_tvalid`` and ``rec_tvalid`` are low. ``s_axi_aresetn``
-alone leaves the pixel link and both streams running, and the next tile to
-start uses the reset configuration.
+alone leaves the pixel link and both streams running. ``s_axi_aresetn`` acts on
+the active set as an APPLY of the reset values at the first ``clk_reg`` edge
+that samples it low.
 
 One-lane derivative
 -------------------

@@ -37,7 +37,8 @@ Pixel link and framing
 ----------------------
 
 A beat is accepted on a rising edge of ``clk`` with ``px_valid`` and
-``px_ready`` both high. Lane ``l``, die ``d`` stands at
+``px_ready`` both high. ``px_valid`` may fall, and ``px_data`` and the markers
+may change, before a beat is accepted. Lane ``l``, die ``d`` stands at
 ``px_data[(7*l+d)*10 +: 10]``. Lane 0 holds the even pixel of a pair, so pixel
 ``x`` of a line is in beat ``x / LANES``, lane ``x % LANES``.
 
@@ -66,10 +67,12 @@ every other marker stood in place.
 
 ``px_ready`` is a register output. It is low during reset. Between tiles it is
 high only while the slot for the next tile is FREE, so it can fall only after a
-tile's last beat. After an abandoned tile the next tile reuses the abandoned
-tile's slot, and ``px_ready`` stays high. When the beat in a tile's last
-position lacks ``px_eol``, ``px_ready`` can drop for one cycle, because it is
-predicted from the beat's position before the marker is checked.
+tile's last beat. When it is low waiting for that slot, it rises at the second
+edge after the one that writes the last beat of the slot's record into the
+record FIFO. After an abandoned tile the next tile reuses the abandoned tile's
+slot, and ``px_ready`` stays high. When the beat in a tile's last position
+lacks ``px_eol``, ``px_ready`` can drop for one cycle, because it is predicted
+from the beat's position before the marker is checked.
 
 Tile buffer and slots
 ---------------------
@@ -104,8 +107,8 @@ A FILLING slot whose tile is abandoned stays FILLING and waits for the next
 ``px_sot``. A DRAINING slot becomes FREE only when its tile's record has been
 written into the record FIFO, because the record and the last residuals still
 use the slot's thresholds and tile number. In unstalled streaming this happens
-about 150 cycles before the ingest needs the slot again, so the rule costs no
-throughput.
+about 260 cycles (770 at one lane) before the ingest needs the slot again, so
+the rule costs no throughput.
 
 Each slot holds its tile number, the configuration active at the tile's first
 beat (ridge and thresholds), the six weights, the offset and the status bits.
@@ -256,10 +259,44 @@ Ridge
 ~~~~~
 
 The ridge is a binary32 register with reset value ``2^-6`` (``0x3C800000``).
-Any value is accepted. Between ``2^-10`` and ``2^10`` every covariance matrix,
-including that of a flat tile, gives pivots above the floor, because the
-centered matrix is positive semi-definite and every pivot is at least about
-the ridge. Below ``2^-12`` a flat tile is singular by design.
+Any value is accepted. From ``2^0`` to ``2^10`` no tile is singular. Below
+``2^0``, the reset value included, a tile whose references repeat one another
+with high contrast can be singular, and below ``2^-12`` a flat tile is
+singular by design. If your references can repeat one another, set the ridge
+to ``2^0`` or more.
+
+The lower limit is derived from the rounding of the entries and of the
+factorization, with ``u = 2^-24``. A variance is at most ``511.5^2``, so every
+centered entry is below ``2^18`` DN^2 and is rounded to within ``2^-7``. The
+diagonal is rounded once more when the ridge is added, so it is within
+``3 x 2^-7``. The rounded matrix thus differs from the exact centered matrix
+plus the ridge by at most ``2^-4`` in the spectral norm, which its largest row
+sum bounds.
+
+The computed factors are the exact Cholesky factors of ``A + dA``. A scaling
+``L[i][k] = fma(A[i][k], r[k], +0)`` carries the relative error of ``rsqrt``,
+at most ``1.036 u`` over every input, and its own rounding, so each update
+subtracts the product of two scalings within a relative ``4.071 u`` of the
+exact Schur term. By the Cauchy-Schwarz inequality the Schur terms of one entry
+add up to at most ``2^18`` DN^2 in magnitude, so their errors add up to at most
+``0.064`` DN^2 an entry. Each update's
+own rounding adds at most ``2^-7``, and entry ``(i, j)`` takes ``min(i, j)``
+updates. The largest row sum of ``dA`` is thus at most ``6 x 0.064 + 15 x
+2^-7 = 0.50`` DN^2. These figures hold for ridges up to ``2^8``. Above that
+they at most double, which the ridge far exceeds.
+
+Every pivot is at least the smallest eigenvalue of ``A + dA``, which is at
+least ``lambda - 2^-4 - 0.50`` because the exact centered matrix is positive
+semi-definite. A pivot
+therefore stays above the floor for every ridge above ``0.562`` DN^2, and the
+lowest power of two above that is ``2^0``. With every pivot above ``0.43``
+DN^2, every value of the solve stays far inside the binary32 range, so no
+weight is NaN or infinite. At the reset ridge, the bound on the rounding of
+the entries alone is four times the ridge. The model's ridge test
+(``model/test_cre_ridge.py``) measures the relative error of ``rsqrt`` over
+all significands and computes the bound from it. It also holds an example
+tile, whose references 1 and 2 are one pattern of 0 and 1023 and whose
+second pivot is ``-0.0032`` at the reset ridge.
 
 Synthesis and residual
 ----------------------
@@ -295,10 +332,19 @@ The negative side is unchanged, since -1024 is below every negative threshold
 already, and so is the saturation status. The 1.10 GHz grade and the one-lane
 derivative keep metal revision 0.
 
-Verification compares every tile with no status bit set against a
-double-precision solve of the same centered system and ridge, with the offset
-taken from the unrounded weights, and accepts a residual within 0.6 DN of it.
-Rounding the residual to an integer accounts for 0.5 DN of this.
+Verification accepts the bit-exact arithmetic of this section. Every weight,
+offset, status bit, residual and record is compared with the reference model's
+to the bit. A double-precision solve of the same centered system and ridge is
+not a bound on this arithmetic. On nearly collinear references, which aligned
+dies give, the two differ by several DN at the reset ridge (up to 7.3 DN on
+references clipped at 0 and 1023, and up to 0.64 DN on unclipped aligned
+references, in the model's ridge test). The model's self-test compares the
+tiles of the generated test cases against a double-precision solve, with the
+offset taken from the unrounded weights, and finds every tile with no status
+bit within 0.6 DN of it. That figure is shown only for those tiles, whose
+references, apart from the numerics case's flat and built tiles, each carry a
+pattern of their own of up to 6 DN and 2 to 6 DN rms of noise. Rounding the
+residual to an integer accounts for 0.5 DN of it.
 
 Each output stream ends in a FIFO, 32 beats for residuals and two records (8
 beats) for records. A row is read only against a free residual FIFO entry, so
@@ -360,8 +406,8 @@ Latency and throughput
 ----------------------
 
 Latency is counted from the clock edge that accepts a tile's last beat to the
-first edge at which its first residual is presented with ``res_tvalid`` high,
-with ``res_tready`` held high. It is at most 512 cycles, one tile period at two
+first edge that samples ``res_tvalid`` high with its first residual, with
+``res_tready`` held high. It is at most 512 cycles, one tile period at two
 lanes, because slot ``n`` is written in period ``n``, solved in ``n + 1`` and
 read from ``n + 1`` plus the latency, and its read must end before tile
 ``n + 3`` needs it. At one lane a tile period is 1,024 cycles, and the same
@@ -418,8 +464,10 @@ the first ``clk`` edge that sees ``rst_n`` low. Then:
 * the core's flops take their reset values at edge ``E + 3``.
 
 No port therefore accepts or offers a transfer once the core's internal reset
-has begun, and the transfers accepted just before it are cleared by it. The ready outputs rise again only after both
-``s_axi_aresetn`` and the core's internal reset have ended.
+has begun, and the transfers accepted just before it are cleared by it. The
+register port's ready outputs rise again only after both ``s_axi_aresetn`` and
+the core's internal reset have ended, and ``px_ready`` after the core's
+internal reset alone.
 
 ==================  ============================  ===============================
 Reset               Clears                        Keeps
